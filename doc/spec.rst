@@ -1,0 +1,500 @@
+.. ======================================================================
+.. spec.rst
+.. OPU specification: function, timing, floorplan
+.. ======================================================================
+
+=======================================
+OPU FP8 Outer-Product Unit: Specification
+=======================================
+
+1. Design
+=========
+
+The OPU is the FP8 outer-product unit of one core's matrix extension. Each
+cycle it accepts one decoded operation from the core, multiplies a 16-element
+A vector by a 16-element B vector in E4M3 format, and adds the 256 exact
+products into 256 fixed-point local accumulators. At the end of an interval of
+1 to 128 operations the local sums are copied into shadow registers, and four
+convert-scale-add lanes add them, scaled by one E8M0 scale per row and one per
+column, into one of eight 16x16 FP32 accumulator tiles held in SRAM. The core
+reads the FP32 results back, and may zero them as it reads, through a 128-bit
+read-out port. A 32-bit APB slave on its own clock sets the interval length and
+mode and reads the status counters.
+
+The unit is built at two levels. The MAC tile ``opu_tile`` is hardened once and
+placed sixteen times (``u_tile_0`` to ``u_tile_15``). Tile i holds row i of the
+product array: sixteen MAC cells, one per column. The top partition ``opu_top``
+is an L-shaped block that wraps the core's vector register file. It holds the
+issue registers, the interval counter, the promotion arbiter, the drain
+sequencer, the lanes, the accumulator store of eight SRAMs, the read-out logic
+and the APB slave.
+
+The number of MAC cells per tile is ``COLUMNS`` = 16. The customer accepts 12 to
+20, but the store of eight 128x64 SRAMs holds exactly 8 x 16 x 16 FP32 values, a
+width above 16 does not fit it, 12 leaves two of the SRAMs empty, and a width
+that is not a multiple of 4 leaves partial column groups. The accepted range is
+therefore narrowed to 16, with the SRAM capacity as the reason.
+
+2. Number formats and arithmetic
+================================
+
+2.1 Operands
+------------
+
+Operands are OCP FP8 E4M3: one sign bit, a 4-bit exponent e with bias 7 and a
+3-bit fraction f. The format has no infinity. Codes 0x7F and 0xFF are NaN.
+The value of every other code is given by an integer significand and an
+exponent, as the table below shows.
+
+=============  ===================  ==================
+Exponent e     Significand m        Value
+=============  ===================  ==================
+0 (subnormal)  f (0 to 7)           (-1)^s x m x 2^-9
+1 to 15        8 + f (8 to 15)      (-1)^s x m x 2^(e-10)
+=============  ===================  ==================
+
+With E = max(e, 1), every finite operand equals (-1)^s x m x 2^(E-10).
+Subnormal operands are exact and are not flushed.
+
+Scales are E8M0: an 8-bit code s with value 2^(s-127). Code 0xFF is NaN.
+
+2.2 Products and the local sum
+------------------------------
+
+A product of two finite operands is exact and equals
+(-1)^(sa^sb) x ma x mb x 2^(Ea+Eb-20). It is placed on a grid of 2^-10 by
+computing the integer P = ma x mb x 2^(Ea+Eb-10), where a negative shift
+(Ea+Eb below 10, at most 8 places) truncates the magnitude toward zero. The
+sign is then applied. The largest magnitude is 196 x 2^20 (448 x 448), which
+needs 28 bits.
+
+Each MAC cell adds P into a 36-bit two's-complement local accumulator. An
+interval holds at most 128 operations, so the sum stays below 2^35 in
+magnitude and never overflows.
+
+A NaN operand sets the cell's NaN flag for the rest of the interval. Its
+product adds an unspecified value to the local sum, because the result of that
+cell will be NaN whatever the sum is.
+
+2.3 Promotion
+-------------
+
+Promotion turns a local sum L (units of 2^-10) of cell (row i, column j) into
+an FP32 value and adds it into stored element (i, j) of the interval's
+accumulator tile. The steps are:
+
+1. L x 2^-10 is rounded to a 24-bit significand with round-to-nearest-even, as
+   if the exponent range were unbounded. L = 0 gives +0.
+2. The result is multiplied exactly by 2^(SA[i]-127) x 2^(SB[j]-127), where SA
+   and SB are the interval's row and column scales.
+3. A result whose unbiased exponent is below -126 becomes zero of the same
+   sign. A result whose unbiased exponent is above 127 becomes infinity of the
+   same sign.
+4. In accumulate mode the value V of step 3 is added to the stored value W.
+   A subnormal W is first replaced by zero of its sign. The exact sum is rounded
+   to 24 bits with round-to-nearest-even as if the exponent range were
+   unbounded, then step 3 is applied to the rounded sum. An exact sum of zero
+   is +0, except that (-0) + (-0) is -0. Infinity plus a finite value is that
+   infinity.
+5. In overwrite mode the stored value is replaced by V.
+
+The result is the canonical quiet NaN 0x7FC00000 when the cell's NaN flag is
+set, when SA[i] or SB[j] is 0xFF, when W is any NaN (accumulate mode), or when
+infinities of opposite sign are added.
+
+2.4 Worked values
+-----------------
+
+The values below are computed from the rules above and are part of the model's
+unit tests.
+
+========================================  ==========================
+Case                                      Result
+========================================  ==========================
+0x38 x 0x38 (1.0 x 1.0)                   P = 1024
+0x7E x 0x7E (448 x 448)                   P = 205,520,896 (196 x 2^20)
+0x01 x 0x01 (2^-9 x 2^-9)                 P = 0 (truncated)
+0x08 x 0x30 (2^-6 x 0.5)                  P = 8
+0xB8 x 0x38 (-1.0 x 1.0)                  P = -1024
+L = 1024, SA = SB = 127, W = +0           0x3F800000 (1.0)
+L = 1024, SA = 128, SB = 127, W = 1.0     0x40400000 (3.0)
+L = 1, SA = SB = 127, W = +0              0x3A800000 (2^-10)
+L = 2^24 + 1, SA = SB = 127, W = +0       0x46800000 (tie, to even)
+L = 2^24 + 3, SA = SB = 127, W = +0       0x46800002 (tie, to even)
+L = 1024, SA = 1, SB = 1, W = +0          +0 (flushed, 2^-252)
+L = 1024, SA = 254, SB = 254, W = +0      0x7F800000 (infinity)
+========================================  ==========================
+
+3. Interfaces
+=============
+
+The ports, registers and the outcome of every request that can meet another on
+one address or resource are given in the interface document (OPU Interface,
+all sections). This section gives the rules that those outcomes follow.
+
+3.1 Operations and intervals
+----------------------------
+
+An operation is accepted in cycle n when ``op_valid`` and ``op_ready`` are both
+high in that cycle. The interval counter counts accepted operations. The first
+operation of an interval carries the accumulator-tile index ``op_acc`` and the
+32 scales on ``op_scale``. These fields are ignored on every other operation.
+The operation that brings the count to the interval length L ends the interval,
+and the next accepted operation starts a new one.
+
+The length and the mode that an interval uses are taken from the core's pending
+configuration in the cycle in which its first operation is accepted. An
+interval of length 1 starts and ends with the same operation.
+
+3.2 Issue-accept rule
+---------------------
+
+``op_ready`` is a registered output. In each cycle c it is high exactly when
+every condition below holds.
+
+1. The core domain is out of reset, the reset stages of the tiles have
+   released, and a configuration has been received from the APB domain since
+   the core reset ended (section 6.3).
+2. No configuration transfer was loaded into the core's pending
+   configuration at the clock edge that starts cycle c, whether or not it
+   changed a value.
+3. If an operation accepted in cycle c would end an interval, no
+   interval-ending operation has been accepted in cycles c-71 to c-1. This is
+   the shadow-space rule of section 5.1.
+4. If an operation accepted in cycle c would end an interval into accumulator
+   tile t, no read-out request of tile t holds the issue (section 5.3). If that
+   operation would also start its interval (length 1), no read-out request of
+   any tile may hold the issue.
+
+Whether an operation accepted in cycle c would end an interval depends only on
+the count after cycle c-1 and the length that applies, so ``op_ready`` never
+depends on the operation presented in cycle c. With 128-step intervals and
+``op_valid`` held high, condition 3 never lowers ``op_ready``, because
+interval ends are 128 cycles apart.
+
+3.3 Read-out requests
+---------------------
+
+A read-out request names an accumulator tile, a row and whether the row is to
+be zeroed. It is accepted when ``rd_req_valid`` and ``rd_req_ready`` are both
+high. ``rd_req_ready`` is high only while no request is held, so one request is
+in service at a time. The request returns the row as four beats of 128 bits,
+group 0 (columns 0 to 3) first, with ``rd_last`` on the fourth beat. Lane k of
+a beat is ``rd_data[32k+31:32k]`` and holds column 4g+k of group g.
+
+A request accepted in cycle m is ordered after every interval-ending operation
+accepted in cycles up to m+1, and before every one accepted from cycle m+2 on.
+It returns the row with every promotion ordered before it added in and none
+ordered after it. With ``rd_req_zero`` the row is +0 after the read, so a later
+promotion adds into zeros.
+
+4. Pipeline
+===========
+
+4.1 Issue path
+--------------
+
+The table below gives the stages of the issue path for an operation accepted
+in cycle n. The cycle is the one in which the stage's register holds the
+operation.
+
+=====  ======  =====================  ============================================
+Stage  Cycle   Place                  Work
+=====  ======  =====================  ============================================
+R0     n+1     top, inner corner      input registers, first and last flags
+IR     n+2     each tile              issue register, clock-gated by the accept
+M1     n+3     each MAC cell          decode, 4x4 significand product, exponents
+M2     n+4     each MAC cell          shift onto the 2^-10 grid, sign
+ACC    n+5     each MAC cell          local sum, shadow and NaN flag capture
+=====  ======  =====================  ============================================
+
+The accept register that clock-gates IR is loaded with ``op_valid`` and
+``op_ready`` in the same edge as R0. It is kept separately from the
+``op_ready`` register and replicated once per quadrant, so that a tile never
+reloads a stale operation after a bubble. Both halves of the issue-accept loop
+(``op_valid`` into the ``op_ready`` and accept registers, and the accept
+registers to the IR clock gates of all 16 tiles) are single-cycle paths with no
+exception.
+
+The accumulator adds one M2 result a cycle in a single-cycle loop. When the
+operation in M2 starts an interval the old sum is replaced by zero, and when it
+ends an interval the new sum and NaN flag are also written into the shadow
+register. An interval-ending operation accepted in cycle n therefore leaves its
+sums in the shadow registers from cycle n+5 on, and the accumulators start the
+next interval without a bubble.
+
+4.2 Drain path
+--------------
+
+The drain of an interval whose last operation was accepted in cycle n starts in
+cycle S = n + 13. Its timing is given below.
+
+=============================  ==============================================
+Event                          Cycles
+=============================  ==============================================
+Shadow values read from tiles  n+5 to S+63
+Store reads (one a cycle)      S to S+63
+Store writes (one a cycle)     S+6 to S+69
+=============================  ==============================================
+
+In cycle S+4r+k the drain reads group (phase) of row r from the store, where
+phase is the free-running bank phase of section 4.3, and adds to it the four
+shadow values of that group of tile r. Row r is therefore covered in the four
+cycles S+4r to S+4r+3, in an order that rotates with the phase. The value read
+in cycle x is written back in cycle x+6, so the read-modify-write latency is
+2 mod 4.
+
+Each tile has a drain mux that selects one column group of its shadow
+registers (four 36-bit sums and four NaN flags, 148 bits). The tiles of each
+quadrant form a registered drain chain, so three 148-bit buses reach the
+corner. The drain sequencer selects each tile early by its distance from the
+corner, so that the selected group reaches the lanes in the cycle of its store
+read. The lead from a tile's shadow read to the lane is at most 8 cycles (the
+drain lead), which is why S = n + 5 + 8.
+
+4.3 Accumulator store and bank schedule
+---------------------------------------
+
+The store holds eight 128x64 single-port SRAMs (``fakeram7_128x64``, behind the
+wrapper ``opu_sram``). Element (row r, column c) of accumulator tile t lies in
+bank 2g + h, where g = c / 4 and h = (c mod 4) / 2, at address {t, r}. Its
+word holds columns 4g+2h (bits 31:0) and 4g+2h+1 (bits 63:32). Banks 2g and
+2g+1 form pair g.
+
+A 2-bit bank phase counts every core cycle and is cleared by the core reset. In
+a cycle of phase p the drain reads pair p and writes pair p+2 (mod 4), and
+pairs p+1 and p+3 are free for read-out, which reads in one of them and writes
+zeros in the other. No two requests meet on a bank in one cycle, for any start
+time of a drain or of a row operation. Because a drain may start in any phase,
+the arbiter has no phase wait.
+
+5. Promotion arbiter and read-out
+=================================
+
+5.1 Shadow-space rule
+---------------------
+
+The arbiter does not read tile status. Every latency between issue, capture and
+drain is a fixed number of cycles, so it emulates the occupancy of the shadow
+registers with its own counter, as the derandomizer emulation of the AGATA
+Global Trigger and Synchronization Hardware does (section 3, item 4, Trigger
+controls). The counter is loaded when an interval-ending operation is accepted,
+not when its sums are captured, because the captures of short intervals are
+already in flight by then.
+
+An interval ending accepted in cycle n has its last shadow read in cycle S+63 =
+n+76. The next capture lands in cycle n'+5, so the next interval end may be
+accepted in cycle n' only if n'+5 > n+76, that is n' >= n+72. The drains of two
+such intervals never overlap, since S' >= S+72.
+
+The worst sustained issue rate follows from this rule. With intervals of L
+steps and ``op_valid`` held high the unit accepts L operations every
+max(L, 72) cycles, so intervals of 72 steps or more run without a bubble and
+the 97% issue-rate target of the requirements is met with margin at 128.
+
+5.2 Row operations
+------------------
+
+A read-out request of tile t, row r accepted in cycle m is served by one row
+operation. The row operation starts in the first cycle P >= m+2 in which every
+interval end into tile t accepted in cycles up to m+1 has finished its store
+writes (P >= n+83 for each such end in cycle n). In cycles P to P+3 it reads
+the four pairs of row {t, r} in the free slots, into a 512-bit row buffer, and
+with ``rd_req_zero`` it writes zeros into each pair two cycles after reading
+it, in cycles P+2 to P+5. ``rd_valid`` rises in cycle P+6 with beat 0. Each
+beat is held until ``rd_ready`` takes it, and the next beat follows in the
+next cycle. ``rd_ready`` never stretches the store window, because the row is
+already in the buffer. ``rd_req_ready`` rises in the cycle after the fourth
+beat is taken.
+
+5.3 Holding interval ends during a row operation
+------------------------------------------------
+
+From cycle m+2 until cycle P+5 of a row operation on tile t, the arbiter does
+not accept an operation that would end an interval into tile t, and does not
+accept an operation that would both start and end an interval (length 1),
+whose tile is not yet known when ``op_ready`` is decided. Interval ends into
+other tiles are accepted. A request therefore never waits for a promotion
+accepted after it, and waits for at most two promotions accepted before it.
+
+6. Control, crossings and resets
+================================
+
+6.1 Configuration
+-----------------
+
+The APB registers LENGTH and MODE live in the ``apb_clk`` domain. A valid write
+is sent to the core domain by a toggle handshake with held data and is stored
+there in the pending configuration, which later writes may replace. The write
+completes (``apb_pready`` high) once the core domain has stored it. The
+pending values are applied to the next interval whose first operation is
+accepted, so a write never changes an open interval and never waits for one to
+close. A write that the core domain cannot take because it is in reset
+completes with ``apb_pslverr`` and leaves the register unchanged.
+
+The APB side sends the whole configuration again after each reset of either
+domain, so the core copy always equals the APB registers once those transfers
+are done.
+
+6.2 Status counters
+-------------------
+
+Four 32-bit counters in the core domain count accepted operations, cycles in
+which ``op_valid`` is high and ``op_ready`` low, accepted interval ends, and
+accepted read-out requests. They wrap, and are cleared by the core reset. A
+read of a counter sends a request to the core domain by a toggle handshake,
+which returns the counter's value in the cycle that it arrives. ``apb_pready``
+stays low until the value is back. A counter read while the core domain is in
+reset completes with ``apb_pslverr``.
+
+6.3 Resets
+----------
+
+Both resets are active low. Each is taken into its domain by a two-stage
+synchronizer, for assertion as well as release, so every internal reset and
+every ready output changes only at a clock edge of its own domain and never
+falls asynchronously into a neighbour that is still running. Flip-flops use a
+synchronous reset, because the ASAP7 scan flip-flops have no asynchronous one.
+The core reset reaches the tiles through two registered stages. Every clock
+gate is forced open while its domain's reset is asserted, so registers behind
+gates take their reset too. In test mode (``test_mode`` high) the internal
+resets follow the reset ports directly, so that the tester controls them.
+
+The table below gives what each reset does alone and its minimum length. Both
+clocks must run during either reset.
+
+============  ==========================================  ===================
+Reset         Effect                                      Minimum low time
+============  ==========================================  ===================
+``rst_n``     clears the issue path, the interval         16 ``clk`` cycles
+              counter, the arbiter, the drain, the lanes,
+              the read-out, the counters and the core's
+              configuration; ``op_ready``, ``rd_req_ready``
+              and ``rd_valid`` are low from at most 3
+              cycles after ``rst_n`` falls
+``apb_rst_n`` returns LENGTH and MODE to their defaults and   8 ``apb_clk``
+              ends any access; ``apb_pready`` is low from    cycles
+              at most 3 cycles after ``apb_rst_n`` falls
+============  ==========================================  ===================
+
+After ``rst_n`` rises, ``op_ready`` stays low until the tile reset stages have
+released and the configuration sent again by the APB side has been loaded.
+That takes at most 64 ``clk`` cycles when the APB domain is running and out of
+reset, and otherwise waits for the APB reset to end. The store contents are not
+cleared by a reset, and are undefined at power-up. A drain or a zeroing that
+has written at least once when a core reset arrives leaves the rows of its
+tile undefined. A drain that has not yet written is dropped, and the other
+tiles keep their contents.
+
+An APB reset alone does not lower ``op_ready``, apart from the one cycle in
+which the resent configuration is loaded. The read-out port does not depend on
+the configuration.
+
+A reset of one domain alone leaves no phantom event in a crossing. While the
+receiving domain of a toggle handshake is in reset, its receiver loads its own
+state from the synchronized request instead of from a constant, and
+acknowledges without acting. While the sending domain is in reset, the
+receiver follows the request toggle without raising events. The sender's
+internal reset changes at least two ``apb_clk`` cycles before its request
+toggle does, so the receiver always sees the reset first. After a reset, a
+sender waits until the acknowledge matches its request before it starts a new
+transfer.
+
+7. Modes and clocks
+===================
+
+The clocks and modes are given below. The uncertainty is 35 ps for setup and
+8 ps for hold in both modes, and on-chip variation is 5%, early and late.
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF.
+
+=========  ===========  ============  =========================================
+Mode       ``clk``      ``apb_clk``   Settings
+=========  ===========  ============  =========================================
+func       1.111 ns     4.0 ns        ``scan_en`` = 0, ``test_mode`` = 0
+shift      10.0 ns      10.0 ns       ``scan_en`` = 1, ``test_mode`` = 1
+=========  ===========  ============  =========================================
+
+``clk`` enters at the inner corner of the L and ``apb_clk`` on the south edge.
+The two clocks are asynchronous, and every path between them passes through a
+synchronizer (``opu_sync``) or is held data qualified by one. The top's tree
+clocks each tile's clock pin early by the tile's own insertion delay, so that
+skew across the hierarchy stays within 100 ps. The SRAM clock pins hang on the
+register tree. Every register group with an enable is gated by
+``opu_clock_gate``, whose test enable is ``scan_en``.
+
+The scan ports stand in the RTL of both levels and are tied off until the
+chains are stitched. A tile has four chains and the top seventeen, one of them
+for the ``apb_clk`` domain.
+
+8. Floorplan
+============
+
+8.1 Tile
+--------
+
+The tile is a 3:1 rectangle at 60% utilization. From the planned 2,500 um2 of
+cells it is about 112 x 37 um. Its sixteen MAC cells lie in a row along the
+long side, the B pins along one long edge, and the drain chain enters and
+leaves at the short ends. It routes on M1 to M5 and has its supply pins on M5.
+
+8.2 Top
+-------
+
+The top outline is an L in a bounding box of about 744 x 198 um. The notch is
+the north-east quarter (372 x 99 um), and the inner corner is its south-west
+corner. Each of the three quadrants holds a 3 x 2 grid of tile slots. With
+tiles of 112 x 37 um, channels of 12 um and margins of 6 um, a quadrant is
+3 x 112 + 2 x 12 + 2 x 6 = 372 um wide and 2 x 37 + 12 + 2 x 6 = 98 um high.
+Tiles are placed N or mirrored about the x axis, never rotated.
+
+The quadrants are used as the table below shows.
+
+=============  ================================================================
+Quadrant       Contents
+=============  ================================================================
+North-west     tiles 0 to 5
+South-west     tiles 6 to 9 in the two western columns, and the top logic
+               region in the eastern column
+South-east     tiles 10 to 15, along the notch's south edge
+=============  ================================================================
+
+The top logic region is about 112 x 86 um, next to the inner corner at its
+north-east and above the south edge. It holds R0, the arbiter, the scales, the
+eight SRAMs with their pins facing the lanes, the lanes, the read-out and the
+APB logic. The issue inputs, about 517 of them, are split between the two
+notch edges within about 60 um of the inner corner (M4 and M6 on the west
+notch edge, M5 and M7 on the south one), because one 6 um margin holds only
+about 386 tracks. The read-out and APB pins are on the south edge below the top
+region. The farthest tile is about 450 um (Manhattan) from the inner corner.
+The top routes signals on M2 to M7 and carries power on M8 and M9, with M6
+straps across the tiles' M5 pins.
+
+8.3 Power
+---------
+
+The static IR-drop limit of 3% per rail is shared as 1% for the tile and 2% for
+the top, because the drops add. The top is fed at M9 points that model the
+chip's bump array, each bump as several points across its pad on the straps
+below it. Each SRAM counts 2 mW, so the eight SRAMs alone put about 1.7 W/mm2
+into the top region, and the M6, M8 and M9 straps are denser there than over
+the tiles.
+
+9. Sizes and budgets
+====================
+
+The main estimates are given below. They are replaced by measured figures as
+runs complete, each naming its run in the run table.
+
+======================================  ====================================
+Item                                    Estimate
+======================================  ====================================
+Tile                                    20,000 cells, about 2,300 flip-flops
+Top (own logic)                         18,000 cells and 8 SRAMs of
+                                        16.72 x 21.60 um
+Whole unit                              338,000 placed cells
+Issue input path (``op_*`` to R0)       1,111 - 440 - 35 = 636 ps, about
+                                        560 ps after clock and setup
+``op_valid`` to the accept registers    about 450 ps
+Accept register to farthest IR gate     about 450 um of wire in one cycle
+Issue rate, 128-step intervals          100% after the first interval
+======================================  ====================================
