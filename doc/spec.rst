@@ -356,8 +356,10 @@ every ready output changes only at a clock edge of its own domain and never
 falls asynchronously into a neighbour that is still running. Flip-flops use a
 synchronous reset, because the ASAP7 scan flip-flops have no asynchronous one.
 The core reset reaches the tiles through two registered stages. Every clock
-gate is forced open while its domain's reset is asserted, so registers behind
-gates take their reset too. In test mode (``test_mode`` high) the internal
+gate of a register group that has a reset is forced open while its domain's
+reset is asserted, so registers behind gates take their reset too. Groups of
+held data for a crossing have no reset, and their gates are not forced open,
+so a reset never changes a value that the other domain may be sampling. In test mode (``test_mode`` high) the internal
 resets follow the reset ports directly, so that the tester controls them.
 
 The table below gives what each reset does alone and its minimum length. Both
@@ -394,11 +396,17 @@ A reset of one domain alone leaves no phantom event in a crossing. While the
 receiving domain of a toggle handshake is in reset, its receiver loads its own
 state from the synchronized request instead of from a constant, and
 acknowledges without acting. While the sending domain is in reset, the
-receiver follows the request toggle without raising events. The sender's
-internal reset changes at least two ``apb_clk`` cycles before its request
-toggle does, so the receiver always sees the reset first. After a reset, a
-sender waits until the acknowledge matches its request before it starts a new
-transfer.
+receiver follows the request toggle without raising events. A request toggle
+that an APB reset changes does so at least one ``apb_clk`` cycle after the
+APB internal reset has changed, so the receiver sees the reset first. A
+transfer started in the cycle before the reset may still reach the core and
+be stored, and the configuration sent after the reset then replaces it. After
+a reset, a sender waits until the acknowledge matches its request before it
+starts a new transfer.
+
+At power-up both resets must be low from the start until each has met its
+minimum length, so the APB reset reaches the core domain before the core
+reset ends.
 
 7. Modes and clocks
 ===================
