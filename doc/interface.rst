@@ -151,7 +151,8 @@ The access times are given below, in ``apb_clk`` cycles of the access phase.
 ============================================  ===============================
 Access                                        Completion
 ============================================  ===============================
-read of LENGTH or MODE                        first cycle, no wait
+read of LENGTH or MODE                        first cycle, no wait (up to
+                                              3 waits right after a reset)
 write of 0 or more than 128 to LENGTH         first cycle, ``apb_pslverr``
 unlisted offset, write to a counter           first cycle, ``apb_pslverr``
 valid write of LENGTH or MODE                 once the core domain has
@@ -228,7 +229,9 @@ Port                 During the reset              First cycles after it ends
 ``rd_valid``         low (``rst_n``)               low until a request is served
 ``apb_pready``       low (``apb_rst_n``)           an access started in the
                                                    first cycle after the reset
-                                                   is served normally
+                                                   is served, with up to 3 wait
+                                                   cycles while the internal
+                                                   reset releases
 ``apb_pslverr``      low (``apb_rst_n``)           as for any access
 ``apb_prdata``       0 (``apb_rst_n``)             as for any access
 ``scan_out``         low                           low

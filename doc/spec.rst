@@ -389,7 +389,8 @@ tile undefined. A drain that has not yet written is dropped, and the other
 tiles keep their contents.
 
 An APB reset alone does not lower ``op_ready``, apart from the one cycle in
-which the resent configuration is loaded. The read-out port does not depend on
+which the resent configuration is loaded, at most 16 ``apb_clk`` cycles after
+``apb_rst_n`` rises. The read-out port does not depend on
 the configuration.
 
 A reset of one domain alone leaves no phantom event in a crossing. While the
