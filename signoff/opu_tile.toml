@@ -10,3 +10,37 @@ design = "designs/opu_tile.json"
 synth = "build/flow/opu_tile/synth.v"
 odb   = "build/flow/opu_tile/final.odb"
 gds   = "build/flow/opu_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/opu_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/opu_tile_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Tile port budgets, derived in the specification's budget section
+# ----------------------------------------------------------------------
+
+[[timing.port]]
+name      = "chain_in*"
+modes     = ["func"]
+input_ns  = [0.02, 0.4]
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.02, 0.6]
+output_ns = [-0.02, 0.85]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.02, 4.0]
+output_ns = [-0.02, 4.0]
+
+[[timing.port]]
+name      = "*"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
