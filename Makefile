@@ -39,30 +39,18 @@ function-tile:
 mutants-top:
 	$(SIGNOFF) run signoff/opu_top.toml --only mutants --out $(SIGNOFF_OUT)/opu_top_mutants
 
-early-tile: build/flow/opu_tile/global_place.odb
-	$(SIGNOFF) run signoff/opu_tile.toml --early build/flow/opu_tile/global_place.odb --out $(SIGNOFF_OUT)/opu_tile_early
+early-tile: build/flow/opu_tile/detail_place.odb
+	$(SIGNOFF) run signoff/opu_tile.toml --early build/flow/opu_tile/detail_place.odb --out $(SIGNOFF_OUT)/opu_tile_early
 
 early-top: build/flow/opu_top/synth.v build/flow/opu_tile/abstract/opu_tile.lef
 	$(SIGNOFF) run signoff/opu_top.toml --early build/flow/opu_top/synth.v --out $(SIGNOFF_OUT)/opu_top_early
-
-# ======================================================================
-# Floorplan and scan targets
-# ======================================================================
-
-.PHONY: floorplan-check floorplan-check-top
-
-floorplan-check: build/flow/opu_tile/global_place.odb
-	openroad -python -exit scripts/ci_floorplan_check.py build/flow/opu_tile/global_place.odb
-
-floorplan-check-top: build/flow/opu_top/global_place.odb
-	openroad -python -exit scripts/ci_floorplan_check.py build/flow/opu_top/global_place.odb
 
 # ======================================================================
 # Continuous integration
 # ======================================================================
 
 CI_STEPS := model-test function-top function-tile mutants-top \
-            opu_tile-global_place early-tile floorplan-check \
+            opu_tile-place early-tile opu_tile-check \
             opu_tile-abstract opu_top-synth early-top
 
 .PHONY: ci
@@ -93,3 +81,4 @@ help:
 	@echo "make function-top       lock, design and bench checks of the top"
 	@echo "make opu_tile-place     tile through detailed placement"
 	@echo "make opu_top-place      top through detailed placement"
+	@echo "make opu_top-check      floorplan and scan targets of the placed top"

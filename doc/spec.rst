@@ -3,9 +3,9 @@
 .. OPU specification: function, timing, floorplan
 .. ======================================================================
 
-=======================================
+=========================================
 OPU FP8 Outer-Product Unit: Specification
-=======================================
+=========================================
 
 1. Design
 =========
@@ -365,19 +365,23 @@ resets follow the reset ports directly, so that the tester controls them.
 The table below gives what each reset does alone and its minimum length. Both
 clocks must run during either reset.
 
-============  ==========================================  ===================
-Reset         Effect                                      Minimum low time
-============  ==========================================  ===================
-``rst_n``     clears the issue path, the interval         16 ``clk`` cycles
-              counter, the arbiter, the drain, the lanes,
-              the read-out, the counters and the core's
-              configuration; ``op_ready``, ``rd_req_ready``
-              and ``rd_valid`` are low from at most 3
-              cycles after ``rst_n`` falls
-``apb_rst_n`` returns LENGTH and MODE to their defaults and   8 ``apb_clk``
-              ends any access; ``apb_pready`` is low from    cycles
-              at most 3 cycles after ``apb_rst_n`` falls
-============  ==========================================  ===================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 20
+
+   * - Reset
+     - Effect
+     - Minimum low time
+   * - ``rst_n``
+     - clears the issue path, the interval counter, the arbiter, the drain,
+       the lanes, the read-out, the counters and the core's configuration.
+       ``op_ready``, ``rd_req_ready`` and ``rd_valid`` are low from at most 3
+       cycles after ``rst_n`` falls.
+     - 16 ``clk`` cycles
+   * - ``apb_rst_n``
+     - returns LENGTH and MODE to their defaults and ends any access.
+       ``apb_pready`` is low from at most 3 cycles after ``apb_rst_n`` falls.
+     - 8 ``apb_clk`` cycles
 
 After ``rst_n`` rises, ``op_ready`` stays low until the tile reset stages have
 released and the configuration sent again by the APB side has been loaded.
@@ -507,3 +511,52 @@ Issue input path (``op_*`` to R0)       1,111 - 440 - 35 = 636 ps, about
 Accept register to farthest IR gate     about 450 um of wire in one cycle
 Issue rate, 128-step intervals          100% after the first interval
 ======================================  ====================================
+
+The first synthesis and placement replace some of these estimates, as the
+table below shows. The tile came out 3% above its estimate and the top's own
+logic 15% above, so the planned sizes are corrected to the measured ones. The
+outline is derived from the real tile: with 12 um channels and 6 um margins
+snapped to the site and row grid, a quadrant is 3 x 117.18 + 2 x 11.99 +
+2 x 5.99 = 387.5 um wide and 2 x 40.50 + 11.88 + 2 x 5.94 = 104.8 um high.
+
+======================================  ====================================
+Item                                    Measured (run)
+======================================  ====================================
+Tile                                    20,577 cells synthesized, 2,288
+                                        flip-flops, 19,915 placed (r05)
+Tile die                                117.18 x 40.50 um, core
+                                        115.02 x 38.34 um at 59.6% (r05)
+Top (own)                               20,719 cells synthesized, 22,019
+                                        placed (r06)
+Top bounding box                        775.0 x 209.5 um, inner corner at
+                                        (387.5, 104.8) um (r06)
+Whole unit                              340,659 placed cells (r05, r06)
+======================================  ====================================
+
+9.1 Tile port budgets
+---------------------
+
+Every tile input comes from a register of the top or of the neighbouring tile,
+and every budget counts from the mean clock arrival at the tile's registers.
+The budgets are given below.
+
+=============================  ==========  ====================================
+Ports                          Budget      Basis
+=============================  ==========  ====================================
+``issue_*``, ``drain_*``,      input       launched at the inner corner up to
+``rst_n``                      600 ps      450 um away (400 to 567 ps measured
+                                           at the pins in r06), leaving
+                                           1,111 - 600 - 35 = 476 ps inside
+``chain_in``                   input       upstream chain register (about
+                               400 ps      175 ps to its pin) and a hop of at
+                                           most about 300 um
+``chain_out``, ``scan_out``    output      226 ps to the pin, leaving about
+                               850 ps      174 ps for the hop into the next
+                                           tile's 400 ps budget
+``scan_en``, ``test_mode``     input       static in use
+                               200 ps
+all ports, mode shift          4.0 ns      40% of the 10 ns period
+=============================  ==========  ====================================
+
+The minimum input delay is 20 ps and the minimum output delay -20 ps, so hold
+is checked for data that changes 20 ps after the clock.

@@ -3,3 +3,5 @@ r01,opu_tile,8361258,detail_place,40.0,0.0,,,,4537.1,20451,first synthesis and p
 r02,opu_top,1cc7733,detail_place,-39.7,-39.7,,,,118323.7,23327,first L floorplan; core area with SRAMs and tiles; SLVT 9.5%
 r03,opu_tile,d99065f,detail_place,35.6,0.0,,,,4409.9,19911,gate enables per reset rule; 59.6% utilization; SLVT 16.7%
 r04,opu_top,d99065f,detail_place,48.2,0.0,,,,113439.9,21979,tile abstract from r03; 72.6% utilization with macros; SLVT 8.7%
+r05,opu_tile,b051b36,detail_place,46.3,0.0,,0,,4409.9,19915,repeat of r03 at 8 threads with the final scripts; global route estimate 19.9% usage
+r06,opu_top,b051b36,detail_place,53.2,0.0,,0,,113439.9,22019,abstract from r05; no cell in the notch after legalization; global route estimate 10.8% usage

@@ -44,3 +44,13 @@ output_ns = [-0.02, 4.0]
 name      = "*"
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
+
+# ----------------------------------------------------------------------
+# Scan added after synthesis
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"

@@ -9,7 +9,7 @@ hardened MAC tiles (`opu_tile`) inside an L-shaped top partition (`opu_top`)
 with eight 128x64 SRAMs, a read-out port to the core's load-store path and an
 APB slave on its own clock.
 
-![Placed top, run r04](runs/img/r04_opu_top_placed.png)
+![Placed top, run r06](runs/img/r06_opu_top_placed.png)
 
 The design is **not signed off**. It has been placed at both levels; clock
 trees, routing, GDS and the full sign-off run are the next work.
@@ -23,16 +23,16 @@ estimated wires, so they are estimates until extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.111 ns | tile WNS +35.6 ps, top WNS +48.2 ps (placed) | r03, r04 |
-| APB clock | 4.0 ns | met at placement | r04 |
+| Core clock | 1.111 ns | tile WNS +46.3 ps, top WNS +53.2 ps (placed) | r05, r06 |
+| APB clock | 4.0 ns | met at placement | r06 |
 | Issue rate, 128-step intervals | at least 97% | 100% (3,840 of 3,840 cycles) | bench `workload` |
-| Tile size | about 20,000 cells | 20,577 synthesized, 19,911 placed | r03 |
-| Top size (own) | about 18,000 cells | 20,719 synthesized, 21,979 placed | r04 |
-| Whole unit | about 340,000 placed cells | 340,555 (16 x 19,911 + 21,979) | r03, r04 |
-| Tile utilization and shape | 60%, about 3:1 | 59.6%, 117.2 x 40.5 um die | r03 |
-| Top outline | L, notch a quarter at the NE corner | 775.0 x 209.5 um, notch 387.5 x 104.8 um | r04 |
-| Channels between tiles | 12 um or less | 12 um | r04 |
-| SLVT share | 28% or less | tile 16.7%, top 8.7% | r03, r04 |
+| Tile size | about 20,000 cells | 20,577 synthesized, 19,915 placed | r05 |
+| Top size (own) | about 18,000 cells | 20,719 synthesized, 22,019 placed | r06 |
+| Whole unit | about 340,000 placed cells | 340,659 (16 x 19,915 + 22,019) | r05, r06 |
+| Tile utilization and shape | 60%, about 3:1 | 59.6%, core 115.0 x 38.3 um (3.0:1) | r05 |
+| Top outline | L, notch a quarter at the NE corner | 775.0 x 209.5 um, notch 387.5 x 104.8 um | r06 |
+| Channels between tiles | 12 um or less | 11.99 um (x), 11.88 um (y) | r06 |
+| SLVT share | 28% or less | tile 16.7%, top 8.7% | r05, r06 |
 | Hold at SS and FF, skew, IR drop, DRC, LVS | as specified | not run yet | |
 
 ## Layout
