@@ -57,7 +57,7 @@ The findings of the first review are given below.
      - serious
      - Every clock gate is open while its domain's reset is asserted
        (specification section 6.3).
-     - run ``reset_core``, four-state reset simulation
+     - run ``core_reset``
    * - R4
      - ``rst_n`` falls with ``op_valid`` and ``op_ready`` high. The core
        counts the operation as accepted while R0 is cleared. The other
@@ -155,7 +155,7 @@ The cases of the second reading are given below.
      - serious
      - ``op_ready`` stays low until the resent configuration has been
        loaded (specification section 6.3).
-     - run ``reset_cross``
+     - run ``core_reset``
    * - C3
      - The completion of a configuration write was undefined. Completing
        at once lets the core issue before the new length arrives, and
@@ -164,7 +164,7 @@ The cases of the second reading are given below.
      - A write completes once the core domain has stored it as pending.
        The pending values apply to the next interval (specification
        section 6.1).
-     - run ``apb``
+     - run ``config``
    * - C4
      - An APB reset alone resets the request toggle. After an odd number
        of transfers the core sees a phantom request, and after an even
@@ -173,7 +173,7 @@ The cases of the second reading are given below.
      - The receiver follows the request toggle while the sender is in
        reset, and the configuration is sent again after either reset
        (specification section 6.3).
-     - run ``reset_cross``
+     - runs ``config`` and ``reset_cross``
    * - C5
      - Ready outputs gated by the asynchronously asserted reset fall
        inside the setup window of a neighbour that is still running.
