@@ -41,15 +41,14 @@ check-targets:
 # Static IR drop of the top, fed at the bumps
 # ----------------------------------------------------------------------
 # Sign-off's reader also checks the bump fragment, in a scratch
-# configuration that includes the top's own and the fragment.
-CHECK_IR := $(CHECK_BUILD)/ir
+# configuration that includes the top's own and the fragment. Each tile
+# counts the power of the tile's own sign-off run on the workload, the
+# figure that the top's sign-off adds for it.
+CHECK_IR          := $(CHECK_BUILD)/ir
+CHECK_TILE_REPORT ?= build/signoff_runs/opu_tile/report.json
 
 check-ir:
 	@rm -rf $(CHECK_IR) && mkdir -p $(CHECK_IR)
-	$(call run_check,$(CHECK_IR)/tile_power.log,\
-	  env DATABASE=$(CHECK_TILE_DB) OUTPUT=$(CHECK_IR)/tile_power.txt \
-	    $(CHECK_OPENROAD) -exit scripts/tile_power.tcl,\
-	  ^tile power)
 	$(call run_check,$(CHECK_IR)/bumps.log,\
 	  $(CHECK_OPENROAD) -python -exit scripts/bumps.py $(CHECK_TOP_DB) $(CHECK_IR)/bumps,\
 	  ^VDD  *[0-9])
@@ -57,7 +56,7 @@ check-ir:
 	  > $(CHECK_IR)/opu_top_with_bumps.toml
 	@$(CHECK_SIGNOFF) validate $(CHECK_IR)/opu_top_with_bumps.toml
 	$(call run_check,$(CHECK_IR)/ir_top.log,\
-	  env DATABASE=$(CHECK_TOP_DB) BUMPS=$(CHECK_IR)/bumps TILE_POWER=$(CHECK_IR)/tile_power.txt \
+	  env DATABASE=$(CHECK_TOP_DB) BUMPS=$(CHECK_IR)/bumps TILE_POWER=$(CHECK_TILE_REPORT) \
 	    REPORT=$(CHECK_IR)/ir_top.rpt $(CHECK_OPENROAD) -exit scripts/ir_top.tcl,\
 	  ^database)
 

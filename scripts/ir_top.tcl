@@ -5,8 +5,10 @@
 
 # Run as: DATABASE=... BUMPS=... TILE_POWER=... REPORT=... [NETS="VDD VSS"]
 #         openroad -exit scripts/ir_top.tcl
-# BUMPS is the folder that scripts/bumps.py wrote, TILE_POWER the figure
-# of scripts/tile_power.tcl.
+# BUMPS is the folder that scripts/bumps.py wrote. TILE_POWER is the
+# tile's sign-off report (report.json), whose power comes from the
+# workload, or else the figure of scripts/tile_power.tcl at the tool's
+# default activity.
 
 source scripts/kit_liberty.tcl
 
@@ -23,7 +25,16 @@ if {![regexp -line {^ir_drop_pct\s*=\s*([0-9.]+)} $limits -> limit_pct] ||
     ![regexp -line {^macro_mw\.fakeram7_128x64\s*=\s*([0-9.]+)} $limits -> sram_mw]} {
   error "ir_drop_pct or macro_mw.fakeram7_128x64 not found in signoff/opu_top.limits.toml"
 }
-if {![regexp -line {^tile_power_mw\s+([0-9.]+)} [exec cat $::env(TILE_POWER)] -> tile_mw]} {
+
+# Tile power
+if {[file extension $::env(TILE_POWER)] eq ".json"} {
+  set tile_pattern {"power_mw":\s*([0-9.eE+-]+)}
+  set tile_activity "workload, tile sign-off"
+} else {
+  set tile_pattern {(?n)^tile_power_mw\s+([0-9.]+)}
+  set tile_activity "default activity"
+}
+if {![regexp $tile_pattern [exec cat $::env(TILE_POWER)] -> tile_mw] || !($tile_mw > 0)} {
   error "no tile power in $::env(TILE_POWER)"
 }
 
@@ -36,20 +47,31 @@ read_liberty build/flow/opu_tile/abstract/opu_tile_typical.lib
 read_db $database
 read_sdc constraints/opu_top_func.sdc
 
-# The platform gives M8 and M9 no resistance, which stops the analysis
-# (PSM-0021). These are the extraction rules' values.
 source $kit_dir/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
 estimate_parasitics -placement
+
+# Grid resistance
+# The solver takes a layer's sheet resistance from its wire resistance
+# per um at minimum width, or else from the database. The platform has
+# none for M8 and M9 (PSM-0021), so both get M7's sheet resistance in the
+# database, as sign-off gives them.
+set tech [ord::get_db_tech]
+if {![regexp -line {^set_layer_rc -layer M7 -resistance (\S+)} [exec cat $kit_dir/setRC.tcl] -> m7_kohm_um]} {
+  error "no M7 resistance in $kit_dir/setRC.tcl"
+}
+set m7_width [expr {double([[$tech findLayer M7] getWidth]) / [$tech getDbUnitsPerMicron]}]
+set sheet_ohms [expr {$m7_kohm_um * 1e3 * $m7_width}]
+foreach layer {M8 M9} {
+  [$tech findLayer $layer] setResistance $sheet_ohms
+}
 
 # ----------------------------------------------------------------------
 # Macro power
 # ----------------------------------------------------------------------
 # The tool adds a power set here to the instance's own Liberty power, as
 # sign-off does with its macro figure. Each SRAM thus counts its Liberty
-# power and its locked figure, and each tile the power of its own
-# database, because its timing view carries no power.
+# power and its locked figure, and each tile the figure of TILE_POWER,
+# because its timing view carries no power.
 set added  [dict create fakeram7_128x64 $sram_mw opu_tile $tile_mw]
 set counts [dict create fakeram7_128x64 0 opu_tile 0]
 set added_mw 0.0
@@ -104,7 +126,9 @@ set report [open $report_path w]
 puts $report "database        $database"
 puts $report "bumps           $bumps"
 puts $report [format "liberty power   %.2f mW (typical corner, default activity)" $liberty_mw]
-puts $report [format "added power     %.2f mW (8 SRAMs at %.2f mW, 16 tiles at %.2f mW)" $added_mw $sram_mw $tile_mw]
+puts $report [format "added power     %.2f mW (8 SRAMs at %.2f mW, 16 tiles at %.2f mW, %s)" \
+  $added_mw $sram_mw $tile_mw $tile_activity]
+puts $report [format "M8, M9 sheet    %.3f ohm/sq (M7)" $sheet_ohms]
 puts $report [format "total power     %.2f mW" [expr {$liberty_mw + $added_mw}]]
 puts $report [format "%-6s %10s %10s %10s   %-6s %s" net drop_mv drop limit result "worst pin"]
 foreach row $rows { puts $report $row }
