@@ -429,15 +429,29 @@ shift      10.0 ns      10.0 ns       ``scan_en`` = 1, ``test_mode`` = 1
 
 ``clk`` enters at the inner corner of the L and ``apb_clk`` on the south edge.
 The two clocks are asynchronous, and every path between them passes through a
-synchronizer (``opu_sync``) or is held data qualified by one. The top's tree
-clocks each tile's clock pin early by the tile's own insertion delay, so that
-skew across the hierarchy stays within 100 ps. The SRAM clock pins hang on the
-register tree. Every register group with an enable is gated by
-``opu_clock_gate``, whose test enable is ``scan_en``.
+synchronizer (``opu_sync``) or is held data qualified by one. Every register
+group with an enable is gated by ``opu_clock_gate``, whose test enable is
+``scan_en``.
 
-The scan ports stand in the RTL of both levels and are tied off until the
-chains are stitched. A tile has four chains and the top seventeen, one of them
-for the ``apb_clk`` domain.
+The ``clk`` port drives three root buffers at the inner corner. The first
+feeds the register tree of the top's logic, the second a trunk along the
+channels between the tile rows, with one tap buffer for each pair of tiles
+that face each other across a channel, and the third a small tree for the few
+registers that placement puts beside far tiles. After the trees are built,
+delay buffers at the branch points bring every sink to one arrival at SS. A
+tile pin counts with the tile's own insertion delay (the midpoint of its
+Liberty clock-tree paths), so the tiles' pins are clocked early by that delay
+and the skew across the hierarchy stays within 100 ps. Delay that a whole
+branch needs sits once at the branch's root, where CRPR removes its
+variation. The SRAM clock pins hang on the register tree one buffer above a
+leaf, about 20 ps ahead of the registers, since their inputs need 50 ps of
+hold. The tile's own tree is balanced the same way.
+
+The scan ports stand in the RTL of both levels. The top's chain i (i < 16)
+enters at ``scan_in[i]`` and runs through the four chains of tile i, which the
+top's RTL wires, then through the top's own scan flip-flops, which are
+stitched after synthesis, to ``scan_out[i]``. Chain 16 serves the ``apb_clk``
+domain. A tile has four chains, stitched after synthesis.
 
 8. Floorplan
 ============
@@ -586,6 +600,24 @@ Skew across the hierarchy, SS           334.8 ps (r10)
 
 The RTL is frozen at commit d99065f. The first full pass of both levels
 through routing, GDS and sign-off called for changes to the flow, the
-constraints' use and the interface description of ``scan_out``, but to no
-RTL file. From this commit on, an RTL change needs a reason from a report, a
-review or a failing test, and the record of the run that gives it.
+constraints' use and the interface description of ``scan_out``. From that
+commit on, an RTL change needs a reason from a report, a review or a failing
+test, and the record of the run that gives it.
+
+The sign-off of the first routed top (run r10) called for two RTL changes,
+made after the freeze and listed below.
+
+====================  ===================================  ==========================================
+File                  Change                               Reason in run r10
+====================  ===================================  ==========================================
+``opu_top.sv``        tile scan chains wired in the RTL    ``equiv`` and ``rtl`` failed on the 64
+                                                           tile ``scan_in`` pins, which the RTL tied
+                                                           and the flow chained
+``opu_readout.sv``    row state machine keeps its          ``rtl`` could not match
+                      encoding (``fsm_encoding`` none)     ``u_readout.ready_q`` once synthesis had
+                                                           re-encoded the state machine into
+                                                           unnamed registers
+====================  ===================================  ==========================================
+
+Neither changes the behaviour at the ports in functional mode. The bench,
+mutants and coverage were run again on the changed RTL.

@@ -1,6 +1,6 @@
 # ======================================================================
 # cts.tcl
-# Tile clock tree, then setup and hold repair
+# Tile clock tree, balanced, then setup and hold repair
 # ======================================================================
 
 source flow/scripts/setup.tcl
@@ -25,9 +25,22 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none
 repair_clock_nets -max_wire_length 50
-
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------
+# The builder balances gated branches against free ones coarsely, and the
+# registers spread over 79 ps at SS on the placed tile. Delay buffers at
+# the branch points bring them within about 40 ps, which the top needs,
+# since the tile's spread is most of the skew across the hierarchy.
+set block    [ord::get_db_block]
+set db       [ord::get_db]
+set clk_root [[$block findBTerm clk] getNet]
+source flow/scripts/clock_balance.tcl
+balance 35.0 0.0
+detailed_placement
+balance [stage_delay] 0.5
 detailed_placement
 
 # ----------------------------------------------------------------------
