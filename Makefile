@@ -50,7 +50,9 @@ coverage-tile:
 early-tile: build/flow/opu_tile/detail_place.odb
 	$(SIGNOFF) run signoff/opu_tile.toml --early build/flow/opu_tile/detail_place.odb --out $(SIGNOFF_OUT)/opu_tile_early
 
-early-top: build/flow/opu_top/synth.v build/flow/opu_tile/abstract/opu_tile.lef
+# The top is judged on its netlist with the tile as a black box of its
+# RTL's ports, so that CI needs no routed tile
+early-top: build/flow/opu_top/synth.v
 	$(SIGNOFF) run signoff/opu_top.toml --early build/flow/opu_top/synth.v --out $(SIGNOFF_OUT)/opu_top_early
 
 # ======================================================================
@@ -64,6 +66,82 @@ early-top: build/flow/opu_top/synth.v build/flow/opu_tile/abstract/opu_tile.lef
 bumps: build/flow/opu_top/pdn.odb
 	$(OPENROAD_BIN) -no_init -no_splash -threads 4 -python -exit scripts/bumps.py $< build/checks/bumps
 	cp build/checks/bumps/bumps.toml signoff/opu_top.bumps.toml
+
+# ======================================================================
+# Hand-off to core integration
+# ======================================================================
+# The views of both levels, with the constraints of each mode beside
+# them, and their read-back as integration reads them. The read-back
+# takes the views that stand in build/handoff, so run it after handoff.
+
+HANDOFF          := build/handoff
+HANDOFF_LEVELS   := opu_tile opu_top
+HANDOFF_MODES    := func shift
+HANDOFF_READBACK := $(HANDOFF)/readback
+HANDOFF_SELFTEST := $(HANDOFF)/selftest
+HANDOFF_OPENROAD := $(OPENROAD_BIN) -no_init -no_splash -threads 2
+
+.PHONY: handoff handoff-readback handoff-readback-selftest
+
+handoff: $(addsuffix -views,$(HANDOFF_LEVELS))
+	@for level in $(HANDOFF_LEVELS); do \
+	  for mode in $(HANDOFF_MODES); do cp constraints/$${level}_$$mode.sdc $(HANDOFF)/$$level/; done; \
+	done
+
+# $(1) views folder, $(2) mode, $(3) report
+readback = FLOW_HOME=$(FLOW_HOME) HANDOFF=$(1) MODE=$(2) REPORT=$(3) \
+  $(HANDOFF_OPENROAD) -exit scripts/handoff_readback.tcl
+
+handoff-readback:
+	@mkdir -p $(HANDOFF_READBACK)
+	@status=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  $(call readback,$(HANDOFF),$$mode,$(HANDOFF_READBACK)/$$mode.rpt) \
+	    > $(HANDOFF_READBACK)/$$mode.log 2>&1 || status=1; \
+	  if grep -q '^views ' $(HANDOFF_READBACK)/$$mode.log; then sed -n '/^views /,$$p' $(HANDOFF_READBACK)/$$mode.log; \
+	  else tail -5 $(HANDOFF_READBACK)/$$mode.log; status=1; fi; \
+	done; \
+	exit $$status
+
+# The read-back on bad views: a missing SPEF, a tile LEF that does not
+# parse, a netlist cell without views and a top Liberty cut short. Each
+# folder links to the good views and replaces one of them.
+handoff-readback-selftest:
+	@rm -rf $(HANDOFF_SELFTEST)
+	@for case in no_spef bad_lef bad_link bad_lib; do \
+	  for level in $(HANDOFF_LEVELS); do \
+	    mkdir -p $(HANDOFF_SELFTEST)/$$case/$$level; \
+	    for view in $(HANDOFF)/$$level/$$level*; do \
+	      ln -s $(CURDIR)/$$view $(HANDOFF_SELFTEST)/$$case/$$level/; \
+	    done; \
+	  done; \
+	done
+	@rm $(HANDOFF_SELFTEST)/no_spef/opu_top/opu_top.spef
+	@rm $(HANDOFF_SELFTEST)/bad_lef/opu_tile/opu_tile.lef
+	@sed '0,/^MACRO/s//MACRO opu_tile\n  SIZE broken ;\nEND opu_tile\nMACRO/' $(HANDOFF)/opu_tile/opu_tile.lef \
+	  > $(HANDOFF_SELFTEST)/bad_lef/opu_tile/opu_tile.lef
+	@rm $(HANDOFF_SELFTEST)/bad_link/opu_top/opu_top.v
+	@sed '0,/^ *opu_tile u_tile_/s//  opu_tile_unknown u_tile_/' $(HANDOFF)/opu_top/opu_top.v \
+	  > $(HANDOFF_SELFTEST)/bad_link/opu_top/opu_top.v
+	@rm $(HANDOFF_SELFTEST)/bad_lib/opu_top/opu_top_fast.lib
+	@head -c 200000 $(HANDOFF)/opu_top/opu_top_fast.lib > $(HANDOFF_SELFTEST)/bad_lib/opu_top/opu_top_fast.lib
+	@failed=0; \
+	for case in no_spef:'hand-off and kit files .* 1 missing .*opu_top.spef' \
+	            bad_lef:'opu_tile LEF .*not read' \
+	            bad_link:'link opu_top .*not read' \
+	            bad_lib:'opu_top Liberty fast .*not read'; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  echo "selftest $$name"; \
+	  if $(call readback,$(HANDOFF_SELFTEST)/$$name,func,$(HANDOFF_SELFTEST)/$$name.rpt) \
+	      > $(HANDOFF_SELFTEST)/$$name.log 2>&1; then \
+	    echo "FAIL $$name passed on a bad view"; failed=1; \
+	  elif ! grep -Eq "$$expected" $(HANDOFF_SELFTEST)/$$name.log; then \
+	    echo "FAIL $$name failed without the line '$$expected'"; tail -3 $(HANDOFF_SELFTEST)/$$name.log; failed=1; \
+	  else \
+	    grep -E "$$expected" $(HANDOFF_SELFTEST)/$$name.log | head -1 | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	test $$failed -eq 0 && echo "selftest: the read-back failed on every bad view"
 
 # ======================================================================
 # Full sign-off
@@ -107,7 +185,7 @@ signoff:
 
 CI_STEPS := model-test function-top function-tile mutants-top coverage-top coverage-tile \
             opu_tile-place early-tile opu_tile-check check-scan-tile \
-            opu_tile-abstract opu_top-synth early-top
+            opu_top-synth early-top
 
 .PHONY: ci
 

@@ -88,9 +88,9 @@ The test command, run by CI:
     make ci
 
 It runs the model's unit tests, the lock, design, bench, mutant and coverage
-checks, the tile flow to GDS with the early sign-off checks, the floorplan
-check and the tile's scan shift, and the top's synthesis with its early
-checks. The full sign-off:
+checks, the tile flow through placement with the early sign-off checks, the
+floorplan check and the tile's scan shift, and the top's synthesis with its
+early checks, in which the tile is a black box of its RTL's ports. The full sign-off:
 
     make signoff
 
