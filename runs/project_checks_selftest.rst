@@ -41,3 +41,18 @@ four-state reset        core reset released before   ``0.556 ns: ERROR op_ready 
 
 The shift of the exchanged chains was held to the chain table of the good
 netlist, because a trace of the bad netlist alone describes its own chains.
+
+3. Parasitics guard of the flat timing check
+=============================================
+
+The flat timing check fails on any driver that drives a load without
+parasitics, or with parasitics on only part of its net, and on any warning
+from its readers. It was run once by hand at SS on the routed top of run
+r10, with the top's SPEF and a copy of the tile's from which the last 10
+nets had been removed, and once with a copy in which one ``*D_NET`` keyword
+was misspelled. The first run failed with ``drivers without parasitics 160,
+0 in part = 0 FAIL``, the 10 drivers in each of the 16 tiles, and the second
+with ``Error: 1670 ... line 1119114, syntax error``. Neither case is in
+``make check-selftest``, which runs on placed databases that have no SPEF.
+The record of run r11 (Flat timing of the r10 top, section 4) gives the
+commands.

@@ -39,16 +39,36 @@ if {[info exists ::env(SPEF_DIR)]} {
   set tile_spef $::env(SPEF_DIR)/opu_tile_$corner.spef
 }
 
-set inputs [list $top_netlist $tile_netlist]
+set sram_liberty $kit_lib_dir/fakeram7_128x64.lib
+set inputs [list $top_netlist $tile_netlist $sram_liberty]
 if {!$development} { lappend inputs $top_spef $tile_spef }
 set missing [lmap path $inputs {expr {[file exists $path] ? [continue] : $path}}]
 if {[llength $missing]} { error "not found: [join $missing {, }]" }
 
-read_kit_liberty $corner
-read_liberty $kit_lib_dir/fakeram7_128x64.lib
-read_verilog $tile_netlist
-read_verilog $top_netlist
-link_design opu_top
+# A reader only warns about a name that the netlist lacks and goes on
+# without it, so every reader's warning stops the run. Placed netlists
+# hold taps and fill, which link as black boxes.
+proc read_strictly {args} {
+  sta::redirect_string_begin
+  set status [catch {uplevel 1 $args} result]
+  set messages [sta::redirect_string_end]
+  if {$status} { error "[lindex $args 0] [lindex $args end]: $result" }
+  regsub -all -line {^Warning 198: .* module (?:TAPCELL|FILLER|DECAP)\S* not found\..*$} $messages {} messages
+  set problems [regexp -all -inline -line {^(?:Warning|Error).*$} $messages]
+  if {[llength $problems]} {
+    error "[llength $problems] warnings from [lindex $args 0] [lindex $args end], first: [lindex $problems 0]"
+  }
+  return $result
+}
+
+read_strictly read_kit_liberty $corner
+read_strictly read_liberty $sram_liberty
+read_strictly read_verilog $tile_netlist
+read_strictly read_verilog $top_netlist
+read_strictly link_design opu_top
+
+set tile_names [lsort -dictionary [lmap cell [get_cells -filter "ref_name == opu_tile" *] {get_full_name $cell}]]
+if {[llength $tile_names] != $tiles} { error "[llength $tile_names] opu_tile instances, not $tiles" }
 
 # Taps and fill have no Liberty. Any other cell without it would go
 # untimed, so it stops the run.
@@ -63,18 +83,20 @@ if {[llength $untimed]} { error "[llength $untimed] cells without Liberty, first
 # ----------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------
+# The top's SPEF ends each net at the tile pins and the tile's SPEF
+# carries it on from its port. OpenSTA joins the two only when the top is
+# read first. Reading the top again later leaves every such net partly
+# annotated.
 if {!$development} {
-  read_spef $top_spef
-  for {set tile 0} {$tile < $tiles} {incr tile} {
-    read_spef -path u_tile_$tile $tile_spef
-  }
+  read_strictly read_spef $top_spef
+  foreach tile $tile_names { read_strictly read_spef -path $tile $tile_spef }
 }
 
 # ----------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------
 set ::clock_tree_built 1
-read_sdc constraints/opu_top_func.sdc
+read_strictly read_sdc constraints/opu_top_func.sdc
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------
@@ -88,19 +110,59 @@ proc judge {item figure limit passed} {
   if {!$passed} { incr failed }
 }
 
-# A level's extraction leaves a few drivers without parasitics, such as
-# ports and constants. More than one in a thousand means a SPEF of
-# another netlist.
+# Every driver with a load needs parasitics. The tree builder's load
+# cells (clkload) and unread input ports drive no wire, so they are
+# counted apart.
+set unannotated {}
+set partial {}
+set no_load {}
 if {!$development} {
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-      ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    error "no parasitic annotation report"
+
+  set section ""
+  set counts {}
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+      set section unannotated
+      dict set counts $section $count
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+      set section partial
+      dict set counts $section $count
+    } elseif {$line eq "" || ($section eq "partial" && [string match "  ?*" $line])} {
+      continue
+    } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+      lappend $section $name
+    } else {
+      error "unparsed line in the annotation report: $line"
+    }
   }
-  set bound [expr {max(10, [sta::network_leaf_instance_count] / 1000)}]
-  judge "drivers without parasitics" "$unannotated, $partial in part" "<= $bound" [expr {$unannotated <= $bound}]
+  foreach section {unannotated partial} {
+    if {![dict exists $counts $section] || [dict get $counts $section] != [llength [set $section]]} {
+      error "annotation report incomplete: [dict get $counts] against [llength [set $section]] names listed"
+    }
+  }
+
+  set loaded {}
+  foreach name $unannotated {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} { error "annotation report names $name, which is not in the netlist" }
+    set loads 0
+    foreach vertex [$pin vertices] {
+      if {$vertex eq "NULL"} continue
+      set edges [$vertex out_edge_iterator]
+      while {[$edges has_next]} { if {[[$edges next] role] eq "wire"} { incr loads } }
+      $edges finish
+    }
+    if {$loads} { lappend loaded $name } else { lappend no_load $name }
+  }
+  set unannotated $loaded
+
+  judge "drivers without parasitics" "[llength $unannotated], [llength $partial] in part" "= 0" \
+    [expr {![llength $unannotated] && ![llength $partial]}]
+  lappend rows [format "%-30s %-40s %-22s %s" "drivers with no load" \
+    "[llength $no_load], no wire to annotate" "not judged" "reported"]
 }
 
 # Setup at slow, hold at both corners
@@ -117,7 +179,12 @@ foreach {check side} $checks {
 # ----------------------------------------------------------------------
 # Every register is a rising-edge flop. A pin's arrival is taken midway
 # between its early and late arrival, so on-chip variation does not count
-# as skew. SRAM clock pins are reported apart.
+# as skew. Skew is judged over the registers of the top and the tiles.
+proc midway {pin} {
+  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
+}
+
+set latency {}
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
   set clocks [get_property $pin clocks]
@@ -125,31 +192,45 @@ foreach pin [all_registers -clock_pins] {
     lappend unclocked [get_full_name $pin]
     continue
   }
-  set group [expr {[[[$pin instance] cell] name] eq "fakeram7_128x64" ? "sram" : "register"}]
-  set middle [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
-  lappend arrivals([get_name $clocks],$group) $middle
+  if {[[[$pin instance] cell] name] eq "fakeram7_128x64"} {
+    set group "SRAM clock pins"
+  } elseif {[lindex [split [get_full_name $pin] /] 0] in $tile_names} {
+    set group "tile registers"
+  } else {
+    set group "top registers"
+  }
+  dict lappend latency [list $group [get_name $clocks]] [midway $pin]
 }
 judge "register clock pins" "[llength $unclocked] without one clock" "0" [expr {![llength $unclocked]}]
 
+# A hierarchical pin has no timing node, so a tile's clock pin is read at
+# the first cells on its clock net inside the tile
+set tile_clock_port clk
+foreach tile $tile_names {
+  set first {}
+  foreach pin [get_pins -of_objects [get_nets $tile/$tile_clock_port]] {
+    if {[get_property $pin direction] ne "input"} continue
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} { error "$tile/$tile_clock_port reaches [get_full_name $pin] with [llength $clocks] clocks" }
+    lappend first [midway $pin]
+  }
+  if {![llength $first]} { error "no cell on $tile/$tile_clock_port" }
+  dict lappend latency [list "tile clock pins" [get_name $clocks]] [tcl::mathfunc::min {*}$first]
+}
+
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-  if {![info exists arrivals($clock,register)]} {
+  set times {}
+  foreach group {"tile registers" "top registers"} {
+    if {[dict exists $latency [list $group $clock]]} { lappend times {*}[dict get $latency [list $group $clock]] }
+  }
+  if {![llength $times]} {
     judge "$clock skew" "no register" "<= $skew_max_ps ps" 0
     continue
   }
-  set times $arrivals($clock,register)
   set low  [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
   judge "$clock skew, registers" [format "%.1f ps (%.1f to %.1f), %d pins" [expr {$high - $low}] $low $high [llength $times]] \
     "<= $skew_max_ps ps" [expr {$high - $low <= $skew_max_ps}]
-  if {[info exists arrivals($clock,sram)]} {
-    set srams $arrivals($clock,sram)
-    set sram_low  [tcl::mathfunc::min {*}$srams]
-    set sram_high [tcl::mathfunc::max {*}$srams]
-    set spread [expr {max($high, $sram_high) - min($low, $sram_low)}]
-    lappend rows [format "%-30s %-40s %-22s %s" "$clock SRAM clock pins" \
-      [format "%.1f to %.1f ps, %d pins" $sram_low $sram_high [llength $srams]] \
-      [format "%.1f ps with registers" $spread] "reported"]
-  }
 }
 
 # ----------------------------------------------------------------------
@@ -162,9 +243,40 @@ if {$development} {
   puts $report "views           DEVELOPMENT: placed netlists without parasitics, not a sign-off figure"
 }
 puts $report "netlists        $top_netlist $tile_netlist"
-puts $report "parasitics      [expr {$development ? "none" : "$top_spef, $tile_spef on u_tile_0 to u_tile_[expr {$tiles - 1}]"}]"
+puts $report "parasitics      [expr {$development ? "none" : "$top_spef, $tile_spef on [lindex $tile_names 0] to [lindex $tile_names end]"}]"
 puts $report [format "%-30s %-40s %-22s %s" item figure limit result]
 foreach row $rows { puts $report $row }
+
+puts $report ""
+puts $report "clock latency at [dict get {slow SS fast FF} $corner], ps, midway between early and late"
+puts $report [format "%-18s %-8s %6s %8s %8s %8s" group clock pins min max spread]
+foreach group {"tile clock pins" "tile registers" "top registers" "SRAM clock pins"} {
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    if {![dict exists $latency [list $group $clock]]} continue
+    set times [dict get $latency [list $group $clock]]
+    set low  [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts $report [format "%-18s %-8s %6d %8.1f %8.1f %8.1f" $group $clock [llength $times] $low $high [expr {$high - $low}]]
+  }
+}
+
+# Drivers without parasitics in full beside the report
+if {!$development} {
+  set listing [open [file rootname $report_path]_unannotated.txt w]
+  puts $listing "# Generated by scripts/flat_timing.tcl: drivers without parasitics, corner $corner"
+  foreach {kind names} [list "no parasitics" $unannotated "partial parasitics" $partial "no load" $no_load] {
+    foreach name $names { puts $listing "$kind  $name" }
+  }
+  close $listing
+  set missing_parasitics [concat $unannotated $partial]
+  if {[llength $missing_parasitics]} {
+    puts $report ""
+    puts $report "drivers without parasitics, first [expr {min(20, [llength $missing_parasitics])}] of [llength $missing_parasitics]"
+    foreach name [lrange $missing_parasitics 0 19] { puts $report "  $name" }
+  }
+}
+
+puts $report ""
 puts $report "flat timing $corner: [expr {$failed ? "FAIL" : "PASS"}]"
 close $report
 
