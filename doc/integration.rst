@@ -1,0 +1,457 @@
+.. ======================================================================
+.. integration.rst
+.. OPU datasheet for core integration
+.. ======================================================================
+
+=====================================
+OPU Integration Datasheet
+=====================================
+
+1. Design
+=========
+
+The OPU is placed once per core as the L-shaped partition ``opu_top``. It
+wraps the core's vector register file, which sits in the notch, and holds
+sixteen hardened MAC tiles (``opu_tile``), eight ``fakeram7_128x64`` SRAMs of
+the ASAP7 kit and its own control logic. Its function, ports and registers
+are given in the specification (OPU FP8 Outer-Product Unit: Specification)
+and the interface document (OPU Interface). This datasheet gives what core
+integration needs besides them.
+
+The top is not signed off. Its open sign-off items stand in
+``signoff/pending``, and the figures that the next top run (r11) will
+measure are marked TBD-r11 in the tables below. Every other figure names
+the run that made it, r09 for the tile, which is signed off, and r10 for the
+top.
+
+``make handoff`` writes the views of each level into
+``build/handoff/opu_tile/`` and ``build/handoff/opu_top/``, as the table
+below shows, and ``make handoff-readback`` reads them back as integration
+reads them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - layout with fill, the top's with the tile's layout in it
+   * - ``LEVEL.lef``
+     - abstract of the routed level
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model at SS (0.63 V, 100 C), TT and FF (0.77 V, 25 C), written
+       in mode func without the input drivers
+   * - ``LEVEL.v``
+     - netlist without fill, taps and decaps
+   * - ``LEVEL.spef``
+     - parasitics of the flow's extraction, one file for every corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode
+   * - ``LEVEL.sdc``
+     - functional constraints as the flow wrote them after routing
+
+The SRAM's LEF and Liberty are taken from the kit
+(``$FLOW_HOME/platforms/asap7``) and are not part of the hand-off.
+
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+The outline is an L in a bounding box of 775.008 x 209.520 um (162,380 um2,
+r10). The notch is the north-east quarter, from x = 387.504 um and
+y = 104.760 um to the box's corner, and the inner corner is at
+(387.504, 104.760) um. The top routes signals on M2 to M7 and carries its
+supply on M8 and M9.
+
+2.2 Pin placement
+-----------------
+
+Pins are 0.4 um long, lie inside the outline and touch it. They follow each
+other in the order of the table below, about 0.21 um apart on the notch
+edges and about 0.44 um apart on the south edge, on the grid of their layer,
+and alternate between the two layers of their edge. The placement is that
+of the floorplan script, read back from the routed top of r10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 12 40
+
+   * - Pins
+     - Edge
+     - Layers
+     - Position (um)
+   * - ``op_ready``, ``op_valid``, ``op_acc[2:0]``
+     - west notch
+     - M4, M6
+     - x = 387.504, y = 105.76 to 106.62, nearest the inner corner
+   * - ``op_a[127:0]``
+     - west notch
+     - M4, M6
+     - y = 106.83 to 133.50
+   * - ``op_scale[127:0]`` (row scales)
+     - west notch
+     - M4, M6
+     - y = 133.71 to 160.38
+   * - ``clk``, ``rst_n``
+     - south notch
+     - M5, M7
+     - y = 104.760, x = 388.52 and 388.69
+   * - ``op_b[127:0]``
+     - south notch
+     - M5, M7
+     - x = 388.91 to 415.57
+   * - ``op_scale[255:128]`` (column scales)
+     - south notch
+     - M5, M7
+     - x = 415.79 to 442.45
+   * - ``scan_en``, ``test_mode``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - south
+     - M5
+     - y = 0, x = 265.31 to 280.81
+   * - ``apb_clk``, ``apb_rst_n``
+     - south
+     - M5
+     - x = 281.29 and 281.72
+   * - ``apb_psel`` to ``apb_pslverr``
+     - south
+     - M5
+     - x = 282.16 to 317.58
+   * - ``rd_req_valid`` to ``rd_data[127:0]``
+     - south
+     - M5
+     - x = 318.06 to 380.08
+
+The register file must therefore drive the issue pins on both notch edges,
+within about 56 um of the inner corner. The south edge pins lie below the
+top logic region, in the eastern column of the south-west quadrant.
+
+2.3 Tile
+--------
+
+The tile is 117.18 x 40.50 um (r09) and routes on M1 to M5. Its issue,
+drain-select, clock, reset and test pins are on the south edge on M5. The
+drain chain and the scan chains enter on the west edge and leave on the
+east edge on M4. VDD and VSS are M5 straps at a pitch of 5.4 um. The tiles
+are placed N or mirrored about x, never rotated, and their port budgets are
+given in the specification (section 9.1).
+
+3. Clocks
+=========
+
+``clk`` enters on the south notch edge next to the inner corner, and
+``apb_clk`` on the south edge below the top logic region. The top's tree
+clocks each tile pin early by the tile's own insertion delay, so that the
+registers of both levels see one arrival. Insertion delay is taken here as
+the mean arrival of a clock at its registers from the port, and skew as the
+spread of those arrivals across the hierarchy, whose limit is 100 ps. The
+figures are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 20 20 14
+
+   * - Item
+     - SS
+     - FF
+     - Run
+   * - Top ``clk`` insertion delay
+     - TBD-r11
+     - TBD-r11
+     - r11
+   * - Top ``clk`` skew, both levels
+     - TBD-r11
+     - TBD-r11
+     - r11
+   * - Top ``apb_clk`` insertion delay
+     - TBD-r11
+     - TBD-r11
+     - r11
+   * - Top ``apb_clk`` skew
+     - TBD-r11
+     - TBD-r11
+     - r11
+   * - Tile ``clk`` insertion delay, mean
+     - 293.5 ps
+     - 155.1 ps
+     - r09
+   * - Tile ``clk`` pin to registers, as its Liberty gives it
+     - 243.7 to 325.7 ps
+     - 131.1 to 182.4 ps
+     - r09
+   * - Tile port-register spread
+     - 25.0 ps
+     - 17.4 ps
+     - r09
+
+4. Port budgets
+===============
+
+Budgets count from the mean clock arrival at the top's registers, so an
+input budget of 440 ps means that data arrive at most 440 ps after the
+clock edge reaches those registers. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output carries 5 fF. The uncertainty is
+35 ps for setup and 8 ps for hold, on-chip variation is 5%, and the SRAM's
+own delays carry a derate of 10% each way. The budgets of each mode are
+given below, as the top's constraints and sign-off configuration set them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 23 23
+
+   * - Ports
+     - Clock
+     - func, max / min
+     - shift, max / min
+   * - ``op_valid``, ``op_a``, ``op_b``, ``op_acc``, ``op_scale``
+     - ``clk``
+     - in 440 / 0 ps
+     - in 4.0 / 0 ns
+   * - ``op_ready``
+     - ``clk``
+     - out 500 / 0 ps
+     - out 4.0 / 0 ns
+   * - ``rd_req_valid``, ``rd_req_tile``, ``rd_req_row``, ``rd_req_zero``,
+       ``rd_ready``
+     - ``clk``
+     - in 560 / 0 ps
+     - in 4.0 / 0 ns
+   * - ``rd_req_ready``, ``rd_valid``, ``rd_data``, ``rd_last``
+     - ``clk``
+     - out 560 / 0 ps
+     - out 4.0 / 0 ns
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``
+     - ``apb_clk``
+     - in 1.6 / 0 ns
+     - in 4.0 / 0 ns
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``apb_clk``
+     - out 1.6 / 0 ns
+     - out 4.0 / 0 ns
+   * - ``scan_in[15:0]``
+     - ``clk``
+     - in 440 / 0 ps
+     - in 4.0 / 0 ns
+   * - ``scan_out[15:0]``
+     - ``clk``
+     - out 500 / 0 ps
+     - out 4.0 / 0 ns
+   * - ``scan_in[16]``
+     - ``apb_clk``
+     - in 440 / 0 ps
+     - in 4.0 / 0 ns
+   * - ``scan_out[16]``
+     - ``apb_clk``
+     - out 500 / 0 ps
+     - out 4.0 / 0 ns
+   * - ``scan_en``, ``test_mode``
+     - ``clk``
+     - held at 0, in 200 / 0 ps
+     - held at 1, in 4.0 / 0 ns
+   * - ``rst_n``
+     - ``clk``
+     - 1,111 ps to the first stage
+     - in 4.0 / 0 ns
+   * - ``apb_rst_n``
+     - ``apb_clk``
+     - 4,000 ps to the first stage
+     - in 4.0 / 0 ns
+
+Both clocks run at 10 ns in mode shift. The resets are asynchronous to
+their clocks and pass a two-stage synchronizer, so in mode func they are
+bounded by one period of their domain to the first stage and have no hold
+check. Paths between ``clk`` and ``apb_clk`` are bounded by 1,111 ps in mode
+func and 10 ns in mode shift, with no hold check.
+
+The mode constraints find the mean arrival through the SDC helper of the
+installed ``signoff`` command (``sdc.tcl``), which they source, so a tool
+that reads them needs it. ``opu_top.sdc`` holds the same functional budgets
+with the reference registers written out, but leaves ``scan_en`` and
+``test_mode`` free, as the flow times them.
+
+5. Power
+========
+
+5.1 Supply pins
+---------------
+
+VDD and VSS are the top's M9 straps, 1.6 um wide at a pitch of 10.8 um for
+each net. They run north and south across the whole outline and stop at
+the notch. There are 84 straps of each net, and every VSS strap lies 3.2 um
+west of a VDD strap (r10). The tiles are fed through M6 straps over their
+M5 pins, and the SRAMs through M5 straps over their M4 bars.
+
+5.2 Bumps and IR drop
+---------------------
+
+The static IR-drop limit of 3% per rail is shared as 1% for the tile and 2%
+for the top, because the drops add. The top is analysed with the chip's
+bumps modelled as a micro-bump array of 50 um pitch for each rail, with
+25 um round pads and the VSS array offset from the VDD array by half a pitch
+in x and y. Each bump feeds the M9 straps under its pad at points 5 um apart
+along each strap, which gives 48 VDD bumps with 477 feed points and 46 VSS
+bumps with 432 on the grid of r10. The chip's bump array must be at least
+as dense over the top. The drops and the power are given below, with each
+SRAM counted at 2 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 28 14
+
+   * - Item
+     - Share
+     - Measured
+     - Run
+   * - Tile IR drop
+     - 1%
+     - 0.16% (1.15 mV)
+     - r09
+   * - Top IR drop, VDD
+     - 2%
+     - TBD-r11
+     - r11
+   * - Top IR drop, VSS
+     - 2%
+     - TBD-r11
+     - r11
+   * - Tile power, workload
+     -
+     - 5.57 mW
+     - r09
+   * - Top power with the tiles and SRAMs, workload
+     -
+     - TBD-r11
+     - r11
+
+6. Resets
+=========
+
+Both resets are active low, may be asserted and released asynchronously,
+and are taken into their domain by a two-stage synchronizer. Both clocks
+must run during either reset. At power-up both resets must be low from the
+start until each has met its minimum length. The minimum lengths and the
+first access after each reset are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Reset
+     - Minimum low
+     - First access after release
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - A read-out request is taken once ``rd_req_ready`` rises, at most 4
+       ``clk`` cycles after ``rst_n`` rises. An operation is taken once
+       ``op_ready`` rises, at most 64 ``clk`` cycles after, when the APB
+       domain is running and out of reset.
+   * - ``apb_rst_n``
+     - 8 ``apb_clk`` cycles
+     - An access started in the first cycle after release is served, with
+       up to 3 wait cycles.
+
+Every ready output is low from at most 3 cycles of its domain after its
+reset falls, and no port accepts a transfer while the logic behind it is in
+reset. A reset of the APB domain alone lowers ``op_ready`` for one cycle,
+when the resent configuration reaches the core domain. In test mode the
+internal resets follow the reset ports directly. The full behaviour is
+given in the specification (section 6.3) and the interface document
+(section 4.4).
+
+7. Registers
+============
+
+The APB slave decodes a 4 KB window (``apb_paddr[11:0]``, bits 1:0 ignored).
+The registers, their reset values and their access times are given in the
+interface document (OPU Interface, section 3), and the outcome of a write
+while an interval is in flight in its section 4.2. Software need not write
+LENGTH and MODE again after a core reset, because the APB side then sends
+the whole configuration to the core domain again. An APB reset returns
+LENGTH and MODE to their reset values. The status counters are cleared by
+the core reset only.
+
+8. Scan
+=======
+
+The top has 17 scan chains. ``scan_en`` = 1 shifts them and holds every
+clock gate open, and ``test_mode`` = 1 lets the reset ports drive the
+internal resets directly. The chains are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 58 20
+
+   * - Chain
+     - Clock
+     - Path from ``scan_in[i]`` to ``scan_out[i]``
+     - Flip-flops
+   * - 0 to 15
+     - ``clk``
+     - the four chains of ``u_tile_i`` in order (572 flip-flops each, r09),
+       then band i of the top's own ``clk`` flip-flops (243 or 244)
+     - 2,531 or 2,532 (r10)
+   * - 16
+     - ``apb_clk``
+     - the top's own ``apb_clk`` flip-flops
+     - 71 (r10)
+
+The top's own flip-flops of a clock are split by height into bands of equal
+count, one per chain, so the lengths follow from the register count. Each
+link runs from a flip-flop's QN to the next SI, so the shifted value
+inverts at every flip-flop, and the last flip-flop of each chain drives its
+``scan_out`` directly. The stitch keeps a synchronizer's first stage off the
+end of a chain. The tile has four chains on ``clk``, with ``scan_in[3:0]``
+on its west edge and ``scan_out[3:0]`` on its east edge. Only shift is
+constrained, at 10 ns, and capture has no mode of its own.
+
+9. Estimates and open items
+===========================
+
+The table below lists what rests on estimates and what the hand-off does not
+check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - SRAM timing
+     - The kit has a typical view only, used at SS and FF with a 10% derate,
+       so the top's Liberty views and every path through an SRAM are
+       estimates.
+   * - SRAM layout
+     - Empty in the kit, and therefore in the top's GDS.
+   * - Top sign-off
+     - Open. Setup and hold, the clock tree, slew, IR drop, routing,
+       crossings, equivalence and the RTL comparison stand in
+       ``signoff/pending``.
+   * - APB scan chain
+     - In r10 it still ended on the APB reset synchronizer's first stage.
+       The stitch that moves it is not yet in a top run.
+   * - Notch in the top LEF
+     - An abstract cannot draw the L, and the obstructions of r10 cover the
+       whole bounding box on every layer, the notch included.
+   * - Liberty views
+     - Written in mode func only, so ``scan_en`` has no arc. VDD and VSS are
+       plain input pins without arcs. The three corners of a level share
+       one library name.
+   * - Hold at FF across a tile pin
+     - OpenSTA takes the tile's insertion delay from the Liberty view read
+       first (slow) at every corner, so these figures are estimates in any
+       session that reads several corners.
+   * - Shift timing on the views
+     - In the read-back, 8,281 endpoints of r10 carry no check in mode shift,
+       because OpenSTA passes no rising edge through the kit's clock gate
+       once its test enable is a constant. Sign-off's own timing of r10
+       reports none.
+   * - GDS
+     - Not read back. The read-back checks its header record only.
+   * - Tile netlist and SPEF
+     - Not read back. The tile is read through its LEF and Liberty.
+
+The read-back of the r09 tile and r10 top views is recorded in the run
+record Hand-off read-back for run r11.
