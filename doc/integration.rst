@@ -21,7 +21,7 @@ integration needs besides them.
 The top is not signed off. Its open sign-off items stand in
 ``signoff/pending``, and the figures that the next top run (r11) will
 measure are marked TBD-r11 in the tables below. Every other figure names
-the run that made it, r09 for the tile, which is signed off, and r10 for the
+the run that made it, r11 for the tile, which is signed off, and r10 for the
 top.
 
 ``make handoff`` writes the views of each level into
@@ -131,7 +131,7 @@ top logic region, in the eastern column of the south-west quadrant.
 2.3 Tile
 --------
 
-The tile is 117.18 x 40.50 um (r09) and routes on M1 to M5. Its issue,
+The tile is 117.18 x 40.50 um (r11) and routes on M1 to M5. Its issue,
 drain-select, clock, reset and test pins are on the south edge on M5. The
 drain chain and the scan chains enter on the west edge and leave on the
 east edge on M4. VDD and VSS are M5 straps at a pitch of 5.4 um. The tiles
@@ -174,17 +174,17 @@ figures are given below.
      - TBD-r11
      - r11
    * - Tile ``clk`` insertion delay, mean
-     - 293.5 ps
-     - 155.1 ps
-     - r09
+     - 340.2 ps
+     - 178.9 ps
+     - r11
    * - Tile ``clk`` pin to registers, as its Liberty gives it
-     - 243.7 to 325.7 ps
-     - 131.1 to 182.4 ps
-     - r09
+     - 293.9 to 347.8 ps
+     - 157.4 to 185.5 ps
+     - r11
    * - Tile port-register spread
-     - 25.0 ps
-     - 17.4 ps
-     - r09
+     - 14.1 ps
+     - 11.4 ps
+     - r11
 
 4. Port budgets
 ===============
@@ -307,8 +307,8 @@ SRAM counted at 2 mW.
      - Run
    * - Tile IR drop
      - 1%
-     - 0.16% (1.15 mV)
-     - r09
+     - 0.22% (1.57 mV, VDD)
+     - r11
    * - Top IR drop, VDD
      - 2%
      - TBD-r11
@@ -319,8 +319,8 @@ SRAM counted at 2 mW.
      - r11
    * - Tile power, workload
      -
-     - 5.57 mW
-     - r09
+     - 5.81 mW
+     - r11
    * - Top power with the tiles and SRAMs, workload
      -
      - TBD-r11

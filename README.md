@@ -11,11 +11,13 @@ APB slave on its own clock.
 
 ![Routed tile, run r09](runs/img/r09_opu_tile_routed.png)
 
-The RTL is frozen at commit d99065f (specification, section 10). Both levels
-have been through every stage to GDS and through the whole sign-off. The tile
-is signed off (`SIGNOFF PASS`, run r09). The top is not: its clock tree leaves
-hold misses and skew that the first pass could not repair, as listed in
-`signoff/pending` and below.
+The RTL was frozen at commit d99065f (specification, section 10), and two
+changes called for by run r10's reports followed it. Both levels have been
+through every stage to GDS and through the whole sign-off. The tile is
+signed off (`SIGNOFF PASS`, run r11). The top is not: run r10 is its last
+full sign-off, and run r11 rebuilt its clock distribution, which was judged
+at the clock-tree stage (record `runs/r11_clock_distribution.rst`). The open
+items stand in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -27,13 +29,14 @@ typical view, so paths through them are estimates.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, tile | 1.111 ns | setup +23.9 ps, hold +11.2 ps | r09, 2425ad2 | met |
+| Core clock, tile | 1.111 ns | setup +14.9 ps, hold +11.7 ps | r11, 5f69ccf | met |
 | Core clock, top | 1.111 ns | setup -2.5 ps, hold -274.9 ps (1,223 endpoints at SS) | r10, 47f556f | open |
 | APB clock | 4.0 ns | met at the top (flat skew 24 ps) | r10, 47f556f | met |
-| Skew across the hierarchy | 100 ps | 334.8 ps at SS (flat timing, project check) | r10, 47f556f | open |
+| Skew across the hierarchy | 100 ps | 334.8 ps at SS (flat timing, project check); at the clock-tree stage of r11, 74 ps at SS and 95 ps at FF (estimate with the tile's Liberty paths) | r10, 47f556f; r11, 2ffacfa | open |
 | Issue rate, 128-step intervals | at least 97% | 100% | bench `workload` | met |
 | Whole unit | about 340,000 placed cells | 365,559 (16 x 21,235 + 25,799) | r09, r10 | 7.5% over |
-| Tile utilization and shape | 60%, about 3:1 | 63.2%, 117.18 x 40.50 um (2.89:1) | r09, 2425ad2 | met |
+| Tile utilization and shape | 60%, about 3:1 | 63.9%, 117.18 x 40.50 um (2.89:1) | r11, 5f69ccf | met |
+| Outline | tile 4,975 um2, top 163,000 um2 | 4,745.8 um2, 162,379.7 um2 | r11, r10 | met |
 | Channels between tiles | 12 um or less | 11.99 um (x), 11.88 to 11.90 um (y) | r10, 47f556f | met |
 | SLVT share | 28% or less | tile 15.9%, top 7.9%, unit 15.4% | r09, r10 | met |
 | Static IR drop | 1% tile, 2% top | tile within 1%; top VSS 11.8% at the inner corner | r09, r10 | open at the top |
@@ -105,6 +108,8 @@ netlists with SPEF, skew across the hierarchy), `check-scan-tile`,
 
     make opu_tile-gds        tile to GDS
     make opu_top-gds         top to GDS (needs the tile)
+    make handoff             hand-off views of both levels in build/handoff
+    make handoff-readback    read the hand-off views back as integration does
     make bumps               bump feed points of the top from its grid
     make function-top        lock, design and bench checks of the top
     make vectors             regenerate the vectors from the model
