@@ -19,10 +19,10 @@ and the interface document (OPU Interface). This datasheet gives what core
 integration needs besides them.
 
 The top is not signed off. Its open sign-off items stand in
-``signoff/pending``, and the figures that the next top run (r11) will
-measure are marked TBD-r11 in the tables below. Every other figure names
-the run that made it, r11 for the tile, which is signed off, and r10 for the
-top.
+``signoff/pending``. Every figure names the run that made it: r11 for the
+tile, which is signed off, and r10 for the last routed top. The top's clock
+distribution of r11 has been judged only at its clock-tree stage, so its
+figures are estimates from the placed top with the tile's Liberty paths.
 
 ``make handoff`` writes the views of each level into
 ``build/handoff/opu_tile/`` and ``build/handoff/opu_top/``, as the table
@@ -157,22 +157,22 @@ figures are given below.
      - SS
      - FF
      - Run
-   * - Top ``clk`` insertion delay
-     - TBD-r11
-     - TBD-r11
+   * - Top ``clk`` insertion delay, placed top (estimate)
+     - 621 to 672 ps
+     - 286 to 334 ps
      - r11
-   * - Top ``clk`` skew, both levels
-     - TBD-r11
-     - TBD-r11
+   * - Top ``clk`` skew, both levels, placed top (estimate)
+     - 74 ps
+     - 95 ps
      - r11
-   * - Top ``apb_clk`` insertion delay
-     - TBD-r11
-     - TBD-r11
-     - r11
+   * - Top ``apb_clk`` insertion delay, mean
+     - 151.1 ps
+     - 79.9 ps
+     - r10
    * - Top ``apb_clk`` skew
-     - TBD-r11
-     - TBD-r11
-     - r11
+     - 24.1 ps
+     - 11.5 ps
+     - r10
    * - Tile ``clk`` insertion delay, mean
      - 340.2 ps
      - 178.9 ps
@@ -311,20 +311,20 @@ SRAM counted at 2 mW.
      - r11
    * - Top IR drop, VDD
      - 2%
-     - TBD-r11
-     - r11
+     - 0.95% (6.68 mV)
+     - r10
    * - Top IR drop, VSS
      - 2%
-     - TBD-r11
-     - r11
+     - 11.76% in r10; 1.09% with the r11 grid on a copy of r10 (estimate)
+     - r10, r11
    * - Tile power, workload
      -
      - 5.81 mW
      - r11
    * - Top power with the tiles and SRAMs, workload
      -
-     - TBD-r11
-     - r11
+     - 134.5 mW
+     - r10
 
 6. Resets
 =========
