@@ -45,21 +45,40 @@ typical view, so paths through them are estimates.
 | Coverage | 90% of lines and branches | 99.8% lines, 95% branches | CI | met |
 | Scan shift, four-state reset | every chain, no unknown control output | pass on both final netlists | r09, r10 | met |
 
-The tile is signed off. The top is open (`SIGNOFF OPEN`, run r10: 21
-checks pass, and equiv, rtl, crossings, routing, ir, slack, clocks and
-electrical stand in `signoff/pending`, each with its figure). Its clock tree
-leaves the hold misses, the port-register spread and the flat skew above. The next top run takes the
-chain order fix of commit 47f556f; the clock tree of the top still has to be
-rebuilt so that the top's registers meet the tiles' insertion delay without
-branch-by-branch delay buffers.
+The tile is signed off (run r11). The top is open: its last full sign-off
+is run r10 (`SIGNOFF OPEN`, 21 checks pass, and equiv, rtl, crossings,
+routing, ir, slack, clocks and electrical stand in `signoff/pending`, each
+with its figure and what r11 changed for it). Run r11 rebuilt the top's
+clock distribution and was judged at its clock-tree stage (setup +13.5 ps,
+registers within 621 to 672 ps at SS, 1,166 legal hold buffers); it has not
+yet been routed and signed off.
+
+Known weaknesses, besides the open items:
+
+- Two top mutants survive (`tiles_released` stuck at 1, one tile's reset
+  stage stuck at 1). The first only moves `op_ready`'s rise after a core
+  reset from the fifth cycle to the fourth, which the specification allows;
+  the second changes nothing that a port can see. The bench's reset sweeps
+  that were added for them are in run record `runs/mutants_r11.rst`.
+- The top's LEF abstract blocks its whole bounding box, the notch included,
+  on every layer.
+- The three Liberty views of each level share one library name, so a tool
+  that loads several of them warns (STA-1140).
+- The hand-off read-back found 8,281 endpoints without a check in mode
+  shift, where the clock gates' test enable is held; sign-off's own shift
+  timing reports none, and the difference has not been traced.
+- The top's placement needs over 40 global-route congestion iterations,
+  with overflow on the B broadcast (`issue_b`), the tiles' drain chain and
+  the strip of scale and issue registers beside the notch.
 
 ## RTL freeze
 
-The RTL is frozen at commit d99065f. An RTL change after it needs a reason
-from a report, a review or a failing test. Two such reasons stand from run
-r10: the top RTL should wire the tiles' scan chains, which the flow now
-chains and the RTL ties, and the read-out state machine should keep its
-encoding, so that the RTL comparison can match it.
+The RTL was frozen at commit d99065f. An RTL change after it needs a reason
+from a report, a review or a failing test. Run r10 gave two: the top RTL now
+wires the tiles' scan chains, which the flow chained and the RTL tied, and
+the read-out state machine keeps its encoding, so that the RTL comparison
+can match it (specification, section 10). The bench, mutants and coverage
+pass on the changed RTL.
 
 ## Layout
 
