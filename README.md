@@ -64,9 +64,10 @@ Known weaknesses, besides the open items:
   on every layer.
 - The three Liberty views of each level share one library name, so a tool
   that loads several of them warns (STA-1140).
-- The hand-off read-back found 8,281 endpoints without a check in mode
-  shift, where the clock gates' test enable is held; sign-off's own shift
-  timing reports none, and the difference has not been traced.
+- The hand-off read-back, in plain OpenSTA, finds 8,281 endpoints without
+  a check in mode shift, because OpenSTA passes no rising edge through a
+  clock gate whose test enable is held at 1. Sign-off times those
+  registers; an integrator's own shift timing must allow for it.
 - The top's placement needs over 40 global-route congestion iterations,
   with overflow on the B broadcast (`issue_b`), the tiles' drain chain and
   the strip of scale and issue registers beside the notch.
