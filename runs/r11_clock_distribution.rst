@@ -137,3 +137,45 @@ data may reach the pin after the pin's clock edge and still meet the
 register's edge, which comes one insertion delay later. This was read from
 the Liberty view only. The comparison with flat timing of the same paths
 waits for the project's flat timing check on the routed top of r11.
+
+5. Global route
+===============
+
+Try i was taken to global route, which did not converge. After 50
+congestion iterations it stopped::
+
+    M4             1129987        409649           36.25%             6 /  0 / 3275
+    M5             1081801        208754           19.30%             0 /  9 / 9232
+    M6             1081385        272650           25.21%             3 /  0 / 1226
+    M7             1999287        200995           10.05%             0 /  5 / 3012
+    Total          7621602       1482006           19.44%            11 / 18 / 16821
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The r11 placement alone, before the tree, gave 18,391 of overflow after
+three iterations, against 19,183 after the tree, so the tree is not the
+cause. The overflow lies between x = 375 and 475 um and y = 50 and 125 um,
+over the corner tile (``u_tile_15``) and in the strip between it and the
+notch edge, where placement packed the input buffers of the notch-edge
+ports (276), the issue and drain scale registers (315) and the B
+broadcast register (99). The nets named most in the congestion report are
+the B broadcast (``issue_b``, 208 regions), buffered nets (601) and the
+tiles' drain chain (124). Lowering the global-route layer adjustments from
+0.25 to 0.1 (M2 from 0.45 to 0.3) left the overflow unchanged (19,893 after
+three iterations), so the congestion is local, not a shortage of tracks.
+The routed top of r10 came from a placement of the same floorplan. Two of
+the r11 changes were placed again, each undone on its own, and routed for
+three iterations:
+
+===========================================  =======================
+Placement                                    Overflow, 3 iterations
+===========================================  =======================
+r11                                          18,391
+r11 with the r10 grid (region at the edge)   19,077
+r11 with the SRAMs abutted as in r10         18,096
+===========================================  =======================
+
+Neither explains it. The wired tile chains, the new tile abstract and the
+r10 placement itself were not tried, and r10's own overflow after three
+iterations was not recorded, so whether r10 started from the same overflow
+and converged within its 50 iterations is not known. The top is not routed
+in r11, and the next step is to trace this congestion at placement.

@@ -50,8 +50,9 @@ is run r10 (`SIGNOFF OPEN`, 21 checks pass, and equiv, rtl, crossings,
 routing, ir, slack, clocks and electrical stand in `signoff/pending`, each
 with its figure and what r11 changed for it). Run r11 rebuilt the top's
 clock distribution and was judged at its clock-tree stage (setup +13.5 ps,
-registers within 621 to 672 ps at SS, 1,166 legal hold buffers); it has not
-yet been routed and signed off.
+registers within 621 to 672 ps at SS, 1,166 legal hold buffers), but its
+global route stopped with 16,821 of overflow after 50 iterations, which the
+placement alone already shows, so r11 is not routed and not signed off.
 
 Known weaknesses, besides the open items:
 
@@ -68,9 +69,10 @@ Known weaknesses, besides the open items:
   a check in mode shift, because OpenSTA passes no rising edge through a
   clock gate whose test enable is held at 1. Sign-off times those
   registers; an integrator's own shift timing must allow for it.
-- The top's placement needs over 40 global-route congestion iterations,
-  with overflow on the B broadcast (`issue_b`), the tiles' drain chain and
-  the strip of scale and issue registers beside the notch.
+- The top's r11 placement does not route: global route ends with overflow
+  on the B broadcast (`issue_b`), the tiles' drain chain and the strip of
+  scale and issue registers beside the notch. Neither the grid change nor
+  the SRAM spacing of r11 is its cause (run record r11, section 5).
 
 ## RTL freeze
 
