@@ -162,7 +162,7 @@ the B broadcast (``issue_b``, 208 regions), buffered nets (601) and the
 tiles' drain chain (124). Lowering the global-route layer adjustments from
 0.25 to 0.1 (M2 from 0.45 to 0.3) left the overflow unchanged (19,893 after
 three iterations), so the congestion is local, not a shortage of tracks.
-The routed top of r10 came from a placement of the same floorplan. Two of
+The routed top of r10 came from a placement of the same floorplan. Three of
 the r11 changes were placed again, each undone on its own, and routed for
 three iterations:
 
@@ -172,10 +172,11 @@ Placement                                    Overflow, 3 iterations
 r11                                          18,391
 r11 with the r10 grid (region at the edge)   19,077
 r11 with the SRAMs abutted as in r10         18,096
+r11 with the r10 RTL (tile chains tied)      18,059
 ===========================================  =======================
 
-Neither explains it. The wired tile chains, the new tile abstract and the
-r10 placement itself were not tried, and r10's own overflow after three
+None of them explains it. The new tile abstract and the r10 placement
+itself were not tried, and r10's own overflow after three
 iterations was not recorded, so whether r10 started from the same overflow
 and converged within its 50 iterations is not known. The top is not routed
 in r11, and the next step is to trace this congestion at placement.

@@ -71,8 +71,9 @@ Known weaknesses, besides the open items:
   registers; an integrator's own shift timing must allow for it.
 - The top's r11 placement does not route: global route ends with overflow
   on the B broadcast (`issue_b`), the tiles' drain chain and the strip of
-  scale and issue registers beside the notch. Neither the grid change nor
-  the SRAM spacing of r11 is its cause (run record r11, section 5).
+  scale and issue registers beside the notch. Neither the grid change, the
+  SRAM spacing nor the RTL changes of r11 is its cause (run record r11,
+  section 5).
 
 ## RTL freeze
 
