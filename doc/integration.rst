@@ -158,21 +158,21 @@ figures are given below.
      - FF
      - Run
    * - Top ``clk`` insertion delay, registers of both levels, routed top
-     - 590.1 to 706.8 ps
-     - 313.0 to 412.6 ps
-     - r13
+     - 612.6 to 699.8 ps
+     - 324.6 to 411.7 ps
+     - r14
    * - Top ``clk`` skew, both levels, routed top
-     - 116.7 ps
-     - 99.6 ps
-     - r13
+     - 87.2 ps
+     - 87.1 ps
+     - r14
    * - Top ``apb_clk`` insertion delay
-     - 142.4 to 163.6 ps
-     - 75.4 to 85.1 ps
-     - r13
+     - 142.2 to 163.5 ps
+     - 75.2 to 85.0 ps
+     - r14
    * - Top ``apb_clk`` skew
      - 21.3 ps
-     - 9.7 ps
-     - r13
+     - 9.8 ps
+     - r14
    * - Tile ``clk`` insertion delay, mean
      - 340.2 ps
      - 178.9 ps
@@ -312,11 +312,11 @@ SRAM counted at 2 mW.
    * - Top IR drop, VDD
      - 2%
      - 1.02% (7.16 mV, project check with workload power)
-     - r13
+     - r14
    * - Top IR drop, VSS
      - 2%
      - 1.86% (13.00 mV, project check with workload power)
-     - r13
+     - r14
    * - Tile power, workload
      -
      - 5.81 mW

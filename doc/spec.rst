@@ -447,6 +447,18 @@ variation. The SRAM clock pins hang on the register tree one buffer above a
 leaf, about 20 ps ahead of the registers, since their inputs need 50 ps of
 hold. The tile's own tree is balanced the same way.
 
+Two closing stages on the routed top finish the distribution (run r14).
+A leaf whose registers see more than 60 ps of slew at SS has its driver
+moved to their centroid, so that its long wire is on the driver's input,
+which has one load. A register of ``clk`` whose arrival lies more than
+90 ps before the latest tile register's, at SS or at FF, gets one delay
+buffer ahead of it, shared by the registers of its leaf, so that the
+skew across the hierarchy stays within 100 ps after routing; in r14 that
+delayed 545 registers: 149 of the drain sequencer, 146 of the issue
+logic and 248 of the lanes, most of them lane 0's. The same stages repair slew, setup and hold on the extracted
+wires, with the reset's hold check of shift mode added to the
+functional constraints that the flow repairs.
+
 The scan ports stand in the RTL of both levels. The top's chain i (i < 16)
 enters at ``scan_in[i]`` and runs through the four chains of tile i, which the
 top's RTL wires, then through the top's own scan flip-flops, which are
@@ -617,9 +629,12 @@ Tile                                    21,235 cells, 63.2% of the rows,
 Top (own)                               25,799 cells, setup -2.5 ps, hold
                                         -274.9 ps, 134.5 mW with the tiles
                                         and SRAMs (r10); setup met and hold
-                                        -25.4 ps on 38 endpoints (r13)
+                                        -25.4 ps on 38 endpoints (r13);
+                                        27,425 cells, setup +9.6 ps, hold
+                                        +3.1 ps, 139.1 mW, signed off (r14)
 Whole unit                              365,559 cells, 15.4% SLVT (r09, r10)
-Skew across the hierarchy, SS           334.8 ps (r10), 116.7 ps (r13)
+Skew across the hierarchy, SS           334.8 ps (r10), 116.7 ps (r13),
+                                        87.2 ps (r14; 87.1 ps at FF)
 ======================================  ====================================
 
 10. RTL freeze
