@@ -97,7 +97,8 @@ The findings of the first review are given below.
        and on a copy of r10 with sign-off's inputs VSS drops 1.09%. On
        the routed top of r13 the ``ir`` check passes, and the project's
        check with workload power gives VDD 1.02% and VSS 1.86%. Closed
-       in r13.
+       in r13; in r14 sign-off's ``ir`` gives 1.70% and the project's
+       check the same drops as r13.
    * - R8
      - The IR clock gates driven by a copy of ``op_ready`` reload the
        stale operation from R0 after a core bubble.
@@ -122,7 +123,11 @@ The findings of the first review are given below.
      - minor
      - About 560 ps for data to R0 and 450 ps for ``op_valid`` to the
        accept registers (specification section 9).
-     - setup at SS on the ``op_`` inputs
+     - setup at SS on the ``op_`` inputs: met at sign-off in r14
+       (+9.6 ps on ``op_valid`` to the issue context gate's fourth
+       clone); the flat check, which counts the budget from the mean
+       arrival over every register, tiles included, has -10.0 ps there
+       and is open
    * - R12
      - The 517 issue inputs do not fit one 6 um margin of about 386
        tracks.

@@ -9,20 +9,19 @@ hardened MAC tiles (`opu_tile`) inside an L-shaped top partition (`opu_top`)
 with eight 128x64 SRAMs, a read-out port to the core's load-store path and an
 APB slave on its own clock.
 
-![Routed top, run r13](runs/img/r13_opu_top_routed.png)
+![Routed top, run r14](runs/img/r14_opu_top_routed.png)
 
 The RTL was frozen at commit d99065f (specification, section 10), and two
-changes called for by run r10's reports followed it. Both levels have been
-through every stage to GDS and through the whole sign-off. The tile is
-signed off (`SIGNOFF PASS`, run r11), and `make signoff` from a clean
-checkout at 89fae41 rebuilt it with the same figures. The top is not
-signed off. Runs r12 and r13 traced why the r11 top did not route: the
-drain chains crossed a tile's length at every hop, and the margins at the
-inner corner and at the quadrants' outer ends were too narrow for the notch
-pins and the chains' row-to-row hops. The floorplan was changed for both
-(specification, section 8.2, records `runs/r12_opu_top_serpentine.rst` and
-`runs/r13_opu_top_route.rst`), and r13 routes the top again. The open items
-stand in `signoff/pending` and below.
+changes called for by run r10's reports followed it. Both levels are
+signed off: the tile in run r11 (`SIGNOFF PASS`, rebuilt with the same
+figures by `make signoff` from clean checkouts at 89fae41, 59c575a and
+be7e741) and the top in run r14 (`SIGNOFF PASS`). Run r14 added two
+closing stages after the ECO stage, which move clock-leaf drivers to
+their registers, delay the top's registers that run ahead of the tiles',
+and repair slew, setup and hold on the routed wires (specification,
+section 7; record `runs/r14_opu_top_close.rst`). One of the project's own
+checks is still open: flat timing of both levels misses setup by 10.0 ps
+on one input path (`signoff/pending`, and below).
 
 ## Targets and results
 
@@ -35,30 +34,30 @@ typical view, so paths through them are estimates.
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Core clock, tile | 1.111 ns | setup +14.9 ps, hold +11.7 ps | r11, 5f69ccf | met |
-| Core clock, top | 1.111 ns | setup met in every mode and corner; hold -17.9 ps at FF (36 endpoints, func) and -25.4 ps at SS in shift (2 endpoints) | r13, 4c5af59 | open |
-| APB clock | 4.0 ns | met at the top (flat skew 21.3 ps at SS) | r13, 4c5af59 | met |
-| Skew across the hierarchy | 100 ps | 116.7 ps at SS, 99.6 ps at FF (flat timing, project check; r10 had 334.8 ps at SS) | r13, 4c5af59 | open |
+| Core clock, top | 1.111 ns | setup +9.6 ps at SS, hold +3.1 ps at FF, both modes | r14, be7e741 | met |
+| APB clock | 4.0 ns | met at the top (flat skew 21.3 ps at SS) | r14, be7e741 | met |
+| Skew across the hierarchy | 100 ps | 87.2 ps at SS, 87.1 ps at FF (flat timing, project check; r13 had 116.7 ps at SS) | r14, be7e741 | met |
+| Flat timing of both levels | no miss | hold met; setup -10.0 ps on one input path, from the mean arrival over every register (project check) | r14, be7e741 | open |
 | Issue rate, 128-step intervals | at least 97% | 100% | bench `workload` | met |
-| Whole unit | about 340,000 placed cells | 371,803 (16 x 21,581 + 26,507); sign-off's count over both levels is 326,375 | r11, r13 | 9.4% over (by the sum) |
+| Whole unit | about 340,000 placed cells | 372,721 (16 x 21,581 + 27,425); sign-off's count over both levels is 326,375 | r11, r14 | 9.6% over (by the sum) |
 | Tile utilization and shape | 60%, about 3:1 | 63.9%, 117.18 x 40.50 um (2.89:1) | r11, 5f69ccf | met |
-| Outline | tile 4,975 um2, top 163,000 um2 | 4,745.8 um2, 162,379.7 um2 | r11, r10 | met |
+| Outline | tile 4,975 um2, top 163,000 um2 | 4,745.8 um2, 162,379.7 um2 | r11, r14 | met |
 | Channels between tiles | 12 um or less | 7.24 to 7.67 um (x), 11.88 to 11.90 um (y) | r13, 4c5af59 | met |
 | SLVT share | 28% or less | tile 15.9%, top 7.9%, unit 15.4% | r09, r10 | met |
-| Static IR drop | 1% tile, 2% top | tile within 1%; top within 2% (sign-off `ir`), VDD 1.02% and VSS 1.86% with workload power (project check) | r11, r13 | met |
-| Clock pin slew | 60 ps at TT | tile within; top 113.1 ps on 8 pins | r11, r13 | open at the top |
-| DRC, LVS (traced), routing | clean | tile clean; top DRC, LVS and routing clean | r11, r13 | met |
+| Static IR drop | 1% tile, 2% top | tile within 1%; top 1.70% (sign-off `ir`), VDD 1.02% and VSS 1.86% with workload power (project check) | r11, r14 | met |
+| Clock pin slew | 60 ps at TT | tile within; top 52.2 ps | r11, r14 | met |
+| DRC, LVS (traced), routing | clean | tile clean; top clean | r11, r14 | met |
 | Coverage | 90% of lines and branches | 99.8% lines, 95% branches | CI | met |
 | Scan shift, four-state reset | every chain, no unknown control output | pass on both final netlists | r09, r10 | met |
 
-The tile is signed off (run r11). The top is not. Its last sign-off, run
-r13, ended `SIGNOFF FAIL` only because five rows of `signoff/pending`
-(equiv, rtl, crossings, routing, ir) no longer had anything failing under
-them: those checks pass for the first time, and the rows were removed
-after the run, which was not repeated. The open checks are slack, clocks
-and electrical. What is left
-is 38 hold endpoints of up to 25.4 ps, 83 data pins and 8 clock pins over
-their slew limits, and 116.7 ps of skew across the hierarchy at SS, each
-in `signoff/pending` with its figure.
+Both levels are signed off. The project's flat timing check, which reads
+both netlists with their SPEF, passes skew and hold at SS and FF and
+misses setup by 10.0 ps at SS on one path: `op_valid` to the fourth clone
+of the issue context gate. The top's constraints, its sign-off and the
+integration notes count input budgets from the mean clock arrival at the
+top's registers, where the path has +9.6 ps; the flat check counts from
+the mean over every register, the tiles' included, 19.4 ps later. The
+row stays in `signoff/pending` with that reason.
 
 Known weaknesses, besides the open items:
 
@@ -80,6 +79,19 @@ Known weaknesses, besides the open items:
   the drain chains' row-to-row hops on M5 and M7 and none on M3 (record
   r13). The incremental reroute after the global-route stage's hold repair
   did not end in 35 minutes, so the top is routed again in full there.
+- The closing stage judges skew from estimates: a register's midway
+  arrival is taken as 0.936 of its late arrival at SS and 1/0.95 of its
+  early one at FF, ratios read on the routed r13 top and a trial. Each
+  estimate errs low, so a register is delayed rather than missed; the
+  flat check measures the result (87.2 ps at SS in r14).
+- The closing stage routes the whole level again along its guides, and
+  the last stage routes only the nets that it changed. On a trial with
+  637 changed nets that incremental route stopped with a broken port net
+  (`DRT-0206`); the last stage then falls back to a route of the whole
+  level along its guides, which r14 did not need (24 nets).
+- The top's setup slack at SS is +9.6 ps on that one input path, and its
+  hold slack +3.1 ps at FF: little margin for a change of extraction or
+  of the tile's views.
 
 ## RTL freeze
 
