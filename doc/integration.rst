@@ -18,10 +18,11 @@ are given in the specification (OPU FP8 Outer-Product Unit: Specification)
 and the interface document (OPU Interface). This datasheet gives what core
 integration needs besides them.
 
-The top is not signed off. Its open sign-off items stand in
-``signoff/pending``. Every figure names the run that made it: r11 for the
-tile, which is signed off, and r13 for the last routed top, with r10 where
-r13 gave no figure yet.
+Both levels are signed off: the tile in run r11 and the top in run r14.
+The project's flat timing check of both levels is open on one input path
+(``signoff/pending``). Every figure names the run that made it: r11 for
+the tile, r14 for the top, and r13 or r10 where the later run gave no
+figure of its own.
 
 ``make handoff`` writes the views of each level into
 ``build/handoff/opu_tile/`` and ``build/handoff/opu_top/``, as the table
@@ -191,7 +192,11 @@ figures are given below.
 
 Budgets count from the mean clock arrival at the top's registers, so an
 input budget of 440 ps means that data arrive at most 440 ps after the
-clock edge reaches those registers. Every input is driven by a
+clock edge reaches those registers. These are the top's own registers,
+not those inside the tiles: counted over every register, the tiles'
+included, the mean lies 19.4 ps later at SS (run r14), and the path from
+``op_valid`` to the issue context gate's fourth clone, which has +9.6 ps
+against the budget as given, then misses by 10.0 ps. Every input is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF. The uncertainty is
 35 ps for setup and 8 ps for hold, on-chip variation is 5%, and the SRAM's
 own delays carry a derate of 10% each way. The budgets of each mode are
@@ -323,8 +328,8 @@ SRAM counted at 2 mW.
      - r11
    * - Top power with the tiles and SRAMs, workload
      -
-     - 134.5 mW
-     - r10
+     - 139.1 mW
+     - r14
 
 6. Resets
 =========
