@@ -449,14 +449,15 @@ check.
        first (slow) at every corner, so these figures are estimates in any
        session that reads several corners.
    * - Shift timing on the views
-     - In the read-back, 8,281 endpoints of r10 carry no check in mode shift,
-       because OpenSTA passes no rising edge through the kit's clock gate
-       once its test enable is a constant. Sign-off's own timing of r10
-       reports none.
+     - In the read-back, 8,281 endpoints of r10, and as many of r14, carry
+       no check in mode shift, because OpenSTA passes no rising edge
+       through the kit's clock gate once its test enable is a constant.
+       Sign-off's own timing reports none.
    * - GDS
      - Not read back. The read-back checks its header record only.
    * - Tile netlist and SPEF
      - Not read back. The tile is read through its LEF and Liberty.
 
-The read-back of the r09 tile and r10 top views is recorded in the run
-record Hand-off read-back for run r11.
+The read-back of the r11 tile and r14 top views, as released, is
+recorded in the run record Hand-off read-back for run r14; that of the
+r09 tile and r10 top views in Hand-off read-back for run r11.
