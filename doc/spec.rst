@@ -566,7 +566,13 @@ Issue rate, 128-step intervals          100% after the first interval
 
 The first synthesis and placement replace some of these estimates, as the
 table below shows. The tile came out 3% above its estimate and the top's own
-logic 15% above, so the planned sizes are corrected to the measured ones. The
+logic 15% above, so the planned sizes are corrected to the measured ones.
+Routed and closed, the top holds 27,425 placed cells (run r14) against
+22,048 synthesized: its clock trees, the delay buffers that balance them,
+hold and slew repair and the placement buffers add 5,377. The top's own
+logic is therefore taken as about 27,000 placed cells, and the whole unit
+as 16 x 21,581 + 27,425 = 372,721 placed cells (r11, r14), 9.6% above the
+requirement's figure of about 340,000. The
 outline is derived from the real tile: snapped to the site and row grid, a
 quadrant is 3 x 117.18 + 36.0 = 387.5 um wide and 2 x 40.50 + 11.88 +
 2 x 5.94 = 104.8 um high.
