@@ -93,6 +93,39 @@ Known weaknesses, besides the open items:
   hold slack +3.1 ps at FF: little margin for a change of extraction or
   of the tile's views.
 
+## Release 1.0
+
+Release 1.0 is commit 35ed7ea. In a clone of this repository whose build
+folder started empty, `make signoff` built both levels (first at 59c575a,
+then at be7e741, which added the closing stages; each stage was redone
+where its inputs' content changed, and the tile's stages after its ECO
+only copy), and `signoff run --release` then passed on both levels at
+35ed7ea, whose built files are those of be7e741:
+
+    SIGNOFF PASS opu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS opu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The figures are the tile's run r11 and the top's run r14 (setup +9.6 ps
+at SS, hold +3.1 ps at FF, 139.1 mW on the workload), equal to those in
+`runs/signoff.csv`. In that `make signoff`, the top's step ended
+`SIGNOFF FAIL` on `record` alone, since `runs/signoff.csv` still held
+r13's figures; they were recorded from the same build's figures
+afterwards, and the release run passed `record`. The project's checks in
+it: targets, IR, tile and top scan shift and the four-state check pass;
+flat timing fails on one input path by 10.0 ps (below). The hand-off
+views of that build read back in both modes (record
+`runs/handoff_r14.rst`). Later commits change documents only.
+
+Open at the release:
+
+- `signoff/pending`, `flat_timing` (project check): setup at SS misses by
+  10.0 ps on `op_valid` to the issue context gate's fourth clone, timed
+  from the mean clock arrival over every register, the tiles' included,
+  19.4 ps later than the mean over the top's own registers that the
+  constraints, sign-off and the integration notes count budgets from;
+  there the path has +9.6 ps. Skew and hold pass at SS and FF.
+- `tb/pending`: no rows (the file does not exist).
+
 ## RTL freeze
 
 The RTL was frozen at commit d99065f. An RTL change after it needs a reason
