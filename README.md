@@ -109,8 +109,10 @@ The figures are the tile's run r11 and the top's run r14 (setup +9.6 ps
 at SS, hold +3.1 ps at FF, 139.1 mW on the workload), equal to those in
 `runs/signoff.csv`. In that `make signoff`, the top's step ended
 `SIGNOFF FAIL` on `record` alone, since `runs/signoff.csv` still held
-r13's figures; they were recorded from the same build's figures
-afterwards, and the release run passed `record`. The project's checks in
+r13's figures; they were then recorded (`--record`) from a build of the
+same commit's stages in the working folder, whose figures equal this
+build's but for the bench's run time, and the release run passed
+`record`. The project's checks in
 it: targets, IR, tile and top scan shift and the four-state check pass;
 flat timing fails on one input path by 10.0 ps (below). The hand-off
 views of that build read back in both modes (record
