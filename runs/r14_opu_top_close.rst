@@ -178,8 +178,31 @@ own timing, which counts from the mean arrival over the top's registers
 as the integration notes give the budgets; the flat check counts from
 the mean over every register, tiles included, 19.4 ps later. It stays
 in ``signoff/pending`` as ``flat_timing``. The input buffer drives a
-58 ps wire to the path's first gate, and the gate's fourth clone stands
-at its 64 registers' centroid, three repair buffers away; moving either
-is left for a later run.
+58 ps wire to the path's enable logic, 136 um from the input and 180 um
+from the gate's fourth clone, which stands at its 64 registers'
+centroid, three repair buffers away.
+
+6. After the release: the clock gate's enable check
+===================================================
+
+The release was built with the stages of be7e741. After it, the last
+stage gives a clock gate whose enable check misses its 30 ps setup
+margin one delay buffer ahead of its clock pin, if the gate's registers
+then stay ahead of the top's latest register, so that the spread of the
+top's registers stays as it is. On the r14 closing database (the script
+run on its own, at 8 threads, as in section 3) it delayed the fourth
+clone, whose 64 registers were at up to 697.3 ps of late arrival against
+the top's latest 741.6 ps, inserted 15 hold buffers, and routed 54 nets
+again without violation::
+
+    clock gate u_issue.u_context_gate.u_icg_clone3: enable slack 18.5 ps, registers up to 697.3 ps against 741.6, clock delayed
+    touch: setup 32.5 ps, hold 3.1 ps, 0 endpoints miss, 0 pins over the slew limit
+
+The trial sessions of section 2 gave setup +31.8 ps at SS, hold +3.5 ps
+at FF, no pin over a slew limit and clock pins within 52.3 ps at TT; the
+project's flat check on the trial's netlist and SPEF passed setup
+(+14.0 ps), hold and skew (87.2 ps at SS, 87.1 ps at FF). This change has
+not yet been through ``make signoff`` and sign-off; until it has, the
+released build's row stays in ``signoff/pending``.
 
 .. image:: img/r14_opu_top_routed.png
