@@ -128,6 +128,14 @@ Open at the release:
   there the path has +9.6 ps. Skew and hold pass at SS and FF.
 - `tb/pending`: no rows (the file does not exist).
 
+After the release, commit 3d7cbc6 lets the last closing stage delay the
+clock of a gate whose enable check misses its setup margin, while the
+gate's registers stay ahead of the top's latest register. Tried on the
+r14 closing database, it moved the one open path to +14.0 ps in the flat
+check with skew unchanged (record `runs/r14_opu_top_close.rst`, section
+6). It has not been through `make signoff` yet, so the flat row stays
+pending and the release is built without it.
+
 ## RTL freeze
 
 The RTL was frozen at commit d99065f. An RTL change after it needs a reason
