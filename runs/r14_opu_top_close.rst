@@ -201,8 +201,20 @@ again without violation::
 The trial sessions of section 2 gave setup +31.8 ps at SS, hold +3.5 ps
 at FF, no pin over a slew limit and clock pins within 52.3 ps at TT; the
 project's flat check on the trial's netlist and SPEF passed setup
-(+14.0 ps), hold and skew (87.2 ps at SS, 87.1 ps at FF). This change has
-not yet been through ``make signoff`` and sign-off; until it has, the
-released build's row stays in ``signoff/pending``.
+(+14.0 ps), hold and skew (87.2 ps at SS, 87.1 ps at FF).
+
+The stage then ran in the working build folder (``make opu_top-gds``,
+which redid only the last stage and the final one; recorded as run r15
+in ``runs/runs.csv``), with the same result as the trial. On that build,
+``make check-flat-timing`` passed at both corners (setup +14.0 ps, hold
++13.3 ps at SS and +2.3 ps at FF, skew 87.2 and 87.1 ps), and
+``signoff run signoff/opu_top.toml --record`` ended::
+
+    SIGNOFF PASS opu_top
+
+with setup +31.8 ps at SS, hold +3.5 ps at FF, 139.1 mW, 27441 placed cells
+and clock pins within 52.3 ps at TT; its figures are now those of
+``runs/signoff.csv``. No ``make signoff`` from an empty build folder has
+run on this change yet.
 
 .. image:: img/r14_opu_top_routed.png
