@@ -110,8 +110,8 @@ only copy), and `signoff run --release` then passed on both levels at
     SIGNOFF PASS opu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The figures are the tile's run r11 and the top's run r14 (setup +9.6 ps
-at SS, hold +3.1 ps at FF, 139.1 mW on the workload), equal to those in
-`runs/signoff.csv`. In that `make signoff`, the top's step ended
+at SS, hold +3.1 ps at FF, 139.1 mW on the workload), equal to those that
+`runs/signoff.csv` held at 35ed7ea (it now holds r15's). In that `make signoff`, the top's step ended
 `SIGNOFF FAIL` on `record` alone, since `runs/signoff.csv` still held
 r13's figures; they were then recorded (`--record`) from a build of the
 same commit's stages in the working folder, whose figures equal this
