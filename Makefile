@@ -104,11 +104,13 @@ handoff-readback:
 	exit $$status
 
 # The read-back on bad views: a missing SPEF, a tile LEF that does not
-# parse, a netlist cell without views and a top Liberty cut short. Each
-# folder links to the good views and replaces one of them.
+# parse, a netlist cell without views, a top Liberty cut short, a top LEF
+# obstructed in its notch and a tile view whose library name is that of
+# another corner. Each folder links to the good views and replaces one of
+# them.
 handoff-readback-selftest:
 	@rm -rf $(HANDOFF_SELFTEST)
-	@for case in no_spef bad_lef bad_link bad_lib; do \
+	@for case in no_spef bad_lef bad_link bad_lib notch_obs lib_name; do \
 	  for level in $(HANDOFF_LEVELS); do \
 	    mkdir -p $(HANDOFF_SELFTEST)/$$case/$$level; \
 	    for view in $(HANDOFF)/$$level/$$level*; do \
@@ -125,11 +127,19 @@ handoff-readback-selftest:
 	  > $(HANDOFF_SELFTEST)/bad_link/opu_top/opu_top.v
 	@rm $(HANDOFF_SELFTEST)/bad_lib/opu_top/opu_top_fast.lib
 	@head -c 200000 $(HANDOFF)/opu_top/opu_top_fast.lib > $(HANDOFF_SELFTEST)/bad_lib/opu_top/opu_top_fast.lib
+	@rm $(HANDOFF_SELFTEST)/notch_obs/opu_top/opu_top.lef
+	@sed '/^  OBS/a\    LAYER M9 ;\n     RECT  0 0 775.008 209.52 ;' $(HANDOFF)/opu_top/opu_top.lef \
+	  > $(HANDOFF_SELFTEST)/notch_obs/opu_top/opu_top.lef
+	@rm $(HANDOFF_SELFTEST)/lib_name/opu_tile/opu_tile_fast.lib
+	@sed '1s/^library (opu_tile_fast)/library (opu_tile_slow)/' $(HANDOFF)/opu_tile/opu_tile_fast.lib \
+	  > $(HANDOFF_SELFTEST)/lib_name/opu_tile/opu_tile_fast.lib
 	@failed=0; \
 	for case in no_spef:'hand-off and kit files .* 1 missing .*opu_top.spef' \
 	            bad_lef:'opu_tile LEF .*not read' \
 	            bad_link:'link opu_top .*not read' \
-	            bad_lib:'opu_top Liberty fast .*not read'; do \
+	            bad_lib:'opu_top Liberty fast .*not read' \
+	            notch_obs:'opu_top LEF notch +[1-9][0-9]* shapes .*FAIL' \
+	            lib_name:'opu_tile Liberty library names .*FAIL'; do \
 	  name=$${case%%:*}; expected=$${case#*:}; \
 	  echo "selftest $$name"; \
 	  if $(call readback,$(HANDOFF_SELFTEST)/$$name,func,$(HANDOFF_SELFTEST)/$$name.rpt) \

@@ -125,6 +125,21 @@ if {[llength $missing]} {
   exit 1
 }
 
+# A tool that loads a level's three views in one session tells them apart
+# by their library names, which must differ
+foreach level {opu_tile opu_top} {
+  set names {}
+  foreach corner {slow typical fast} {
+    set stream [open $handoff/$level/${level}_$corner.lib]
+    set head [read $stream 400]
+    close $stream
+    if {![regexp {library\s*\(\s*"?([^")\s]+)"?\s*\)} $head -> name]} { set name "(none)" }
+    lappend names $name
+  }
+  judge "$level Liberty library names" $names \
+    [expr {[llength [lsort -unique $names]] == 3 && "(none)" ni $names}]
+}
+
 # OpenROAD reads no GDS, so each stream is held only to its header record
 foreach level {opu_tile opu_top} {
   set stream [open $handoff/$level/$level.gds rb]
@@ -349,13 +364,33 @@ judge "opu_top LEF" [format "%.3f x %.3f um, %d pins" $width $height [llength $t
 note "opu_top LEF pin shapes" [lsort -stride 2 $layers]
 judge "opu_top LEF supply pins" "[join $supplies {, }] shapes" [expr {[llength $supplies] == 2}]
 
-# The LEF cannot draw the L, so integration must read the notch from the
-# obstructions; the share of the bounding box they cover on M9 tells
+# The LEF cannot draw the L, so integration reads the notch from the
+# obstructions. The notch is the north-east quarter of the bounding box
+# (specification, outline), where the core's register file sits: no
+# obstruction or pin shape may reach into it.
+set notch_x [expr {[$top_master getWidth] / 2}]
+set notch_y [expr {[$top_master getHeight] / 2}]
+proc in_notch {box} {
+  global notch_x notch_y
+  expr {[$box xMax] > $notch_x && [$box yMax] > $notch_y}
+}
 set obstructed 0.0
+set notch_shapes {}
 foreach box [$top_master getObstructions] {
-  if {[[$box getTechLayer] getName] ne "M9"} continue
+  set layer [[$box getTechLayer] getName]
+  if {[in_notch $box]} { lappend notch_shapes "$layer obstruction" }
+  if {$layer ne "M9"} continue
   set obstructed [expr {$obstructed + [ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
 }
+foreach mterm [$top_master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[in_notch $box]} { lappend notch_shapes "[$mterm getName] pin" }
+    }
+  }
+}
+judge "opu_top LEF notch" "[llength $notch_shapes] shapes in the north-east quarter [lrange $notch_shapes 0 1]" \
+  [expr {![llength $notch_shapes]}]
 note "opu_top LEF M9 obstruction" [format "%.1f%% of the bounding box" [expr {100.0 * $obstructed / ($width * $height)}]]
 
 set top_ports [lsort [lmap bterm [$block getBTerms] {
