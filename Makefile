@@ -160,7 +160,7 @@ handoff-readback-selftest:
 # command on each level and the project's own checks. Every step runs,
 # and the target fails if any step failed.
 
-PROJECT_CHECKS := check-targets check-ir check-flat-timing \
+PROJECT_CHECKS := check-targets check-ir check-flat-timing compare-abstract \
                   check-scan-tile check-scan-top check-xprop
 FINAL_DATABASES := SIM_TILE_DB=build/flow/opu_tile/final.odb \
                    SIM_TOP_DB=build/flow/opu_top/final.odb

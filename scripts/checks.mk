@@ -17,7 +17,7 @@ CHECK_FLOW     := build/flow
 CHECK_TILE_DB   = $(CHECK_FLOW)/opu_tile/$(CHECK_STAGE).odb
 CHECK_TOP_DB    = $(CHECK_FLOW)/opu_top/$(CHECK_STAGE).odb
 
-.PHONY: check-targets check-ir check-flat-timing check-selftest flat-timing-development
+.PHONY: check-targets check-ir check-flat-timing compare-abstract check-selftest flat-timing-development
 
 # $(1) log, $(2) command, $(3) first line of the report in the log.
 # The report is printed from that line on, or the log's end if the
@@ -98,6 +98,27 @@ development-netlists:
 
 flat-timing-development: development-netlists
 	$(call flat_corners,$(CHECK_DEVELOPMENT),FLAT_DEVELOPMENT=1 NETLISTS=$(CHECK_BUILD)/netlists)
+
+# ----------------------------------------------------------------------
+# The tiles' Liberty views against flat timing
+# ----------------------------------------------------------------------
+# The slack through each tile port with the tiles as their views, one sta
+# session a corner, set against the ports' slack in the flat check's last
+# run (check-flat-timing writes it beside its reports). Reported, not
+# judged; the step fails only when the two cannot be compared.
+CHECK_ABSTRACT := $(CHECK_BUILD)/abstract_ports
+
+compare-abstract:
+	@rm -rf $(CHECK_ABSTRACT) && mkdir -p $(CHECK_ABSTRACT)
+	@status=0; \
+	for corner in slow fast; do \
+	  env CORNER=$$corner OUTPUT=$(CHECK_ABSTRACT)/$${corner}_ports.tsv $(CHECK_STA) -exit scripts/abstract_ports.tcl \
+	    > $(CHECK_ABSTRACT)/$$corner.log 2>&1 || { tail -5 $(CHECK_ABSTRACT)/$$corner.log; status=1; continue; }; \
+	  $(PYTHON_EXE) scripts/compare_ports.py $$corner $(CHECK_ABSTRACT)/$${corner}_ports.tsv \
+	    $(CHECK_BUILD)/flat_timing/$${corner}_ports.tsv > $(CHECK_ABSTRACT)/$$corner.rpt || status=1; \
+	  cat $(CHECK_ABSTRACT)/$$corner.rpt; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------
 # Each check on a bad input

@@ -287,5 +287,10 @@ foreach {check side} $checks {
 }
 sta::redirect_file_end
 
+# Slack through each tile port, for scripts/compare_ports.py
+source scripts/port_slack.tcl
+write_port_slacks [file rootname $report_path]_ports.tsv $tile_names \
+  "flat, both netlists[expr {$development ? "" : " and their SPEF"}], corner $corner, mode func"
+
 puts [exec cat $report_path]
 if {$failed} { exit 1 }
