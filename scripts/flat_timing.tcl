@@ -174,6 +174,14 @@ foreach {check side} $checks {
   judge "$check TNS" [format "%.1f ps" $tns] "= 0" [expr {$tns >= 0}]
 }
 
+# Slew and capacitance against the Liberty limits of every leaf pin. Each
+# level's sign-off checks its own cells; only here are the tiles' first
+# cells seen with the top's wires in front of them.
+judge "max slew, leaf pins" "[sta::max_slew_violation_count] over their limit" "= 0" \
+  [expr {[sta::max_slew_violation_count] == 0}]
+judge "max capacitance, leaf pins" "[sta::max_capacitance_violation_count] over their limit" "= 0" \
+  [expr {[sta::max_capacitance_violation_count] == 0}]
+
 # ----------------------------------------------------------------------
 # Skew across the hierarchy
 # ----------------------------------------------------------------------
@@ -285,6 +293,7 @@ foreach {check side} $checks {
   report_checks -path_delay $side -sort_by_slack -group_path_count 3 -fields {slew cap input_pins} -digits 1
   report_checks -path_delay $side -sort_by_slack -group_path_count 40 -format end
 }
+report_check_types -max_slew -max_capacitance -violators -digits 1
 sta::redirect_file_end
 
 # Slack through each tile port, for scripts/compare_ports.py
