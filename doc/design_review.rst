@@ -125,9 +125,10 @@ The findings of the first review are given below.
        accept registers (specification section 9).
      - setup at SS on the ``op_`` inputs: met at sign-off in r14
        (+9.6 ps on ``op_valid`` to the issue context gate's fourth
-       clone); the flat check, which counts the budget from the mean
-       arrival over every register, tiles included, has -10.0 ps there
-       and is open
+       clone) and in r16 (worst setup +27.5 ps); the flat check,
+       which counts the budget from the mean arrival over every
+       register, tiles included, had -10.0 ps there in r14 and passes
+       from r15 on
    * - R12
      - The 517 issue inputs do not fit one 6 um margin of about 386
        tracks.

@@ -18,11 +18,14 @@ are given in the specification (OPU FP8 Outer-Product Unit: Specification)
 and the interface document (OPU Interface). This datasheet gives what core
 integration needs besides them.
 
-Both levels are signed off: the tile in run r11 and the top in run r14.
-The project's flat timing check of both levels is open on one input path
-(``signoff/pending``). Every figure names the run that made it: r11 for
-the tile, r14 for the top, and r13 or r10 where the later run gave no
-figure of its own.
+The tile is signed off in run r11 and the top in run r15, on which every
+project check passed. The views of the committed flow are those of run
+r16, which limits the slew at every tile input; its top is open on one
+routing marker at sign-off and on two paths into the tiles in the
+project's flat check (setup -10.0 ps at SS, hold -4.0 ps at FF), listed
+in ``signoff/pending``. Every figure names the run that made it: r11
+for the tile, r16 for the top, and r14, r13 or r10 where a later run gave
+no figure of its own.
 
 ``make handoff`` writes the views of each level into
 ``build/handoff/opu_tile/`` and ``build/handoff/opu_top/``, as the table
@@ -38,10 +41,14 @@ reads them.
    * - ``LEVEL.gds``
      - layout with fill, the top's with the tile's layout in it
    * - ``LEVEL.lef``
-     - abstract of the routed level
+     - abstract of the routed level; its obstructions cover the outline
+       only, so the top's notch is free
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - timing model at SS (0.63 V, 100 C), TT and FF (0.77 V, 25 C), written
-       in mode func without the input drivers
+       in mode func without the input drivers, one session a corner; the
+       library is named after the level and the corner
+       (``opu_tile_slow``), and every input pin carries the kit's
+       ``max_transition`` of 320 ps
    * - ``LEVEL.v``
      - netlist without fill, taps and decaps
    * - ``LEVEL.spef``
@@ -159,21 +166,21 @@ figures are given below.
      - FF
      - Run
    * - Top ``clk`` insertion delay, registers of both levels, routed top
-     - 612.6 to 699.8 ps
-     - 324.6 to 411.7 ps
-     - r14
+     - 600.1 to 687.7 ps
+     - 317.6 to 403.0 ps
+     - r16
    * - Top ``clk`` skew, both levels, routed top
-     - 87.2 ps
-     - 87.1 ps
-     - r14
+     - 87.6 ps
+     - 85.4 ps
+     - r16
    * - Top ``apb_clk`` insertion delay
-     - 142.2 to 163.5 ps
-     - 75.2 to 85.0 ps
-     - r14
+     - 143.9 to 165.8 ps
+     - 76.3 to 86.3 ps
+     - r16
    * - Top ``apb_clk`` skew
-     - 21.3 ps
-     - 9.8 ps
-     - r14
+     - 21.9 ps
+     - 10.0 ps
+     - r16
    * - Tile ``clk`` insertion delay, mean
      - 340.2 ps
      - 178.9 ps
@@ -194,9 +201,11 @@ Budgets count from the mean clock arrival at the top's registers, so an
 input budget of 440 ps means that data arrive at most 440 ps after the
 clock edge reaches those registers. These are the top's own registers,
 not those inside the tiles: counted over every register, the tiles'
-included, the mean lies 19.4 ps later at SS (run r14), and the path from
-``op_valid`` to the issue context gate's fourth clone, which has +9.6 ps
-against the budget as given, then misses by 10.0 ps. Every input is driven by a
+included, the mean lies about 19 ps later at SS (19.4 ps in run r14), and
+the project's flat check times the inputs from that later mean (in r14
+the path from ``op_valid`` to the issue context gate's fourth clone had
++9.6 ps against the budget as given and -10.0 ps there; r15 and r16 pass
+both ways). Every input is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF. The uncertainty is
 35 ps for setup and 8 ps for hold, on-chip variation is 5%, and the SRAM's
 own delays carry a derate of 10% each way. The budgets of each mode are
@@ -316,20 +325,20 @@ SRAM counted at 2 mW.
      - r11
    * - Top IR drop, VDD
      - 2%
-     - 1.02% (7.16 mV, project check with workload power)
-     - r14
+     - 1.03% (7.19 mV, project check with workload power)
+     - r16
    * - Top IR drop, VSS
      - 2%
      - 1.86% (13.00 mV, project check with workload power)
-     - r14
+     - r16
    * - Tile power, workload
      -
      - 5.81 mW
      - r11
    * - Top power with the tiles and SRAMs, workload
      -
-     - 139.1 mW
-     - r14
+     - 139.2 mW
+     - r16
 
 6. Resets
 =========
@@ -430,20 +439,21 @@ check.
        estimates.
    * - SRAM layout
      - Empty in the kit, and therefore in the top's GDS.
-   * - Top sign-off
-     - Open. Setup and hold, the clock tree, slew, IR drop, routing,
-       crossings, equivalence and the RTL comparison stand in
-       ``signoff/pending``.
-   * - APB scan chain
-     - In r10 it still ended on the APB reset synchronizer's first stage.
-       The stitch that moves it is not yet in a top run.
    * - Notch in the top LEF
-     - An abstract cannot draw the L, and the obstructions of r10 cover the
-       whole bounding box on every layer, the notch included.
+     - An abstract cannot draw the L. Its obstructions are cut back to the
+       outline (two boxes a layer), and the read-back fails on any
+       obstruction or pin shape in the north-east quarter. Views written
+       before run r16 obstruct the whole bounding box.
    * - Liberty views
      - Written in mode func only, so ``scan_en`` has no arc. VDD and VSS are
-       plain input pins without arcs. The three corners of a level share
-       one library name.
+       plain input pins without arcs. Setup and hold values are scalars,
+       written at an ideal input slew: within the 320 ps limit, the
+       extra delay of a tile's first cell at the slew that the top
+       delivers is not in them. Compared port by port with flat timing
+       on r15, where the top drove tile pins at up to 788 ps, the tile's
+       views were optimistic by up to 142.5 ps of setup and 76.1 ps of
+       hold at SS (run record r16); the project's flat check times these
+       paths and judges the slew at every leaf pin.
    * - Hold at FF across a tile pin
      - OpenSTA takes the tile's insertion delay from the Liberty view read
        first (slow) at every corner, so these figures are estimates in any

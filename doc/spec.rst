@@ -445,7 +445,9 @@ and the skew across the hierarchy stays within 100 ps. Delay that a whole
 branch needs sits once at the branch's root, where CRPR removes its
 variation. The SRAM clock pins hang on the register tree one buffer above a
 leaf, about 20 ps ahead of the registers, since their inputs need 50 ps of
-hold. The tile's own tree is balanced the same way.
+hold; an SRAM whose nearest ungated register leaf lies more than 40 um away
+gets a buffer of its own at its clock pin on that net (run r16). The tile's
+own tree is balanced the same way.
 
 Two closing stages on the routed top finish the distribution (run r14).
 A leaf whose registers see more than 60 ps of slew at SS has its driver
@@ -457,7 +459,21 @@ skew across the hierarchy stays within 100 ps after routing; in r14 that
 delayed 545 registers: 149 of the drain sequencer, 146 of the issue
 logic and 248 of the lanes, most of them lane 0's. The same stages repair slew, setup and hold on the extracted
 wires, with the reset's hold check of shift mode added to the
-functional constraints that the flow repairs.
+functional constraints that the flow repairs. A clock gate whose enable
+check misses its margin gets one delay buffer ahead of its clock pin if
+its registers stay ahead of the top's latest register (run r15);
+otherwise, if the check still misses, the gates of its enable logic that
+lie on nets with less than 100 ps of slack are copied to the clock gate's
+place, with a repeater every 60 um on the inputs that keep their far nets
+(run r16).
+
+Each level's Liberty views limit the slew at every input pin to 320 ps,
+the limit of the kit's cells that stand behind the pins, so that the top
+repairs the wires into the tiles and sign-off checks them (run r16). The
+views' setup and hold values are scalars written at an ideal input slew;
+the project's flat check times the paths through the tile pins at the
+slew that the top delivers. Every constant input of the top has a tie
+cell of its own beside it.
 
 The scan ports stand in the RTL of both levels. The top's chain i (i < 16)
 enters at ``scan_in[i]`` and runs through the four chains of tile i, which the
@@ -637,10 +653,14 @@ Top (own)                               25,799 cells, setup -2.5 ps, hold
                                         and SRAMs (r10); setup met and hold
                                         -25.4 ps on 38 endpoints (r13);
                                         27,425 cells, setup +9.6 ps, hold
-                                        +3.1 ps, 139.1 mW, signed off (r14)
+                                        +3.1 ps, 139.1 mW, signed off (r14);
+                                        28,231 cells, setup +27.5 ps, hold
+                                        +6.7 ps, 139.2 mW, open on one
+                                        routing marker (r16)
 Whole unit                              365,559 cells, 15.4% SLVT (r09, r10)
 Skew across the hierarchy, SS           334.8 ps (r10), 116.7 ps (r13),
-                                        87.2 ps (r14; 87.1 ps at FF)
+                                        87.2 ps (r14; 87.1 ps at FF), 87.6 ps
+                                        (r16; 85.4 ps at FF)
 ======================================  ====================================
 
 10. RTL freeze

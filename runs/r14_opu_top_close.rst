@@ -214,7 +214,18 @@ in ``runs/runs.csv``), with the same result as the trial. On that build,
 
 with setup +31.8 ps at SS, hold +3.5 ps at FF, 139.1 mW, 27441 placed cells
 and clock pins within 52.3 ps at TT; its figures are now those of
-``runs/signoff.csv``. No ``make signoff`` from an empty build folder has
-run on this change yet.
+``runs/signoff.csv``.
+
+``make signoff`` then ran from an empty build folder in a clone at
+563a7d7, which holds this change, and ended ``10 passed, 0 failed``::
+
+    SIGNOFF PASS opu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS opu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's figures equal the working folder's (setup 0.031839 ns, hold
+0.003466 ns, 27,441 placed cells, 139.14 mW, and ``record`` passed), and
+the project's checks passed with the same figures: flat setup +14.0 ps,
+hold +13.3 ps at SS and +2.3 ps at FF, skew 87.2 and 87.1 ps, IR 1.02%
+and 1.86%.
 
 .. image:: img/r14_opu_top_routed.png

@@ -9,21 +9,36 @@ hardened MAC tiles (`opu_tile`) inside an L-shaped top partition (`opu_top`)
 with eight 128x64 SRAMs, a read-out port to the core's load-store path and an
 APB slave on its own clock.
 
-![Routed top, run r14](runs/img/r14_opu_top_routed.png)
+![Routed top, run r16](runs/img/r16_opu_top_routed.png)
 
 The RTL was frozen at commit d99065f (specification, section 10), and two
-changes called for by run r10's reports followed it. Both levels are
-signed off: the tile in run r11 (`SIGNOFF PASS`, rebuilt with the same
-figures by `make signoff` from clean checkouts at 89fae41, 59c575a and
-be7e741) and the top in run r14 (`SIGNOFF PASS`). Run r14 added two
-closing stages after the ECO stage, which move clock-leaf drivers to
-their registers, delay the top's registers that run ahead of the tiles',
-and repair slew, setup and hold on the routed wires (specification,
-section 7; record `runs/r14_opu_top_close.rst`). In the released build
-the project's flat timing check missed setup by 10.0 ps on one input path;
-a change after the release (run r15) clears it, and on the r15 build
-sign-off ends `SIGNOFF PASS` at the top and the flat check passes. No
-`make signoff` from an empty build folder has run on r15 yet (below).
+changes called for by run r10's reports followed it. The tile is signed
+off in run r11 (`SIGNOFF PASS`, rebuilt with the same figures by every
+`make signoff` since). The top was signed off in run r15: `make signoff`
+from an empty build folder at 563a7d7 ended `10 passed, 0 failed`, with
+`SIGNOFF PASS` at both levels and every project check passing (record
+`runs/r14_opu_top_close.rst`, section 6). The committed flow builds run
+r16, whose top is open on one routing marker at sign-off and on two
+paths into the tiles in the project's flat check (below and
+`signoff/pending`; record `runs/r16_tile_ports.rst`).
+
+Run r16 answers a comparison of the tiles' Liberty views with flat
+timing at every tile port. On r15 the views were optimistic by up to
+142.5 ps, because the top drove 1,008 tile input pins above the kit's
+320 ps slew limit (788 ps on the A and B broadcasts, 1,348 ps on one tie
+net across the die), which neither the views nor sign-off limited. The
+views now carry that limit on every input, the top gives each constant
+input its own tie cell, the flat check judges slew and capacitance at
+every leaf pin, and two closing steps followed from the rebuilt top: an
+SRAM far from an ungated clock leaf gets its own clock buffer, and a
+clock gate whose enable check still misses gets a copy of its enable
+logic at its place (specification, section 7). In r16's sign-off the
+top passed every check but `routing`, which found one M4 spacing marker
+between `issue_b[118]` and an obstruction at the notch edge (387.474,
+131.964 um), left by the last stage's full reroute (`SIGNOFF FAIL
+opu_top: 29 passed; failed: routing`). Its figures lie within 2% of r15's
+recorded ones (`record` passed): setup +27.5 ps at SS, hold +6.7 ps, and
+139.19 mW on the workload.
 
 ## Targets and results
 
@@ -36,32 +51,34 @@ typical view, so paths through them are estimates.
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Core clock, tile | 1.111 ns | setup +14.9 ps, hold +11.7 ps | r11, 5f69ccf | met |
-| Core clock, top | 1.111 ns | setup +9.6 ps at SS, hold +3.1 ps at FF, both modes | r14, be7e741 | met |
-| APB clock | 4.0 ns | met at the top (flat skew 21.3 ps at SS) | r14, be7e741 | met |
-| Skew across the hierarchy | 100 ps | 87.2 ps at SS, 87.1 ps at FF (flat timing, project check; r13 had 116.7 ps at SS) | r14, be7e741 | met |
-| Flat timing of both levels | no miss | r14: hold met, setup -10.0 ps on one input path, from the mean arrival over every register; r15: setup +14.0 ps, hold +2.3 ps at FF (project check) | r14, be7e741; r15, 3d7cbc6 | met in r15 |
+| Core clock, top | 1.111 ns | setup +27.5 ps at SS, hold +6.7 ps, the worse of SS and FF, both modes | r16, 3c63ead | met |
+| APB clock | 4.0 ns | met at the top (flat skew 21.9 ps at SS) | r16, 3c63ead | met |
+| Skew across the hierarchy | 100 ps | 87.6 ps at SS, 85.4 ps at FF (flat timing, project check; r13 had 116.7 ps at SS) | r16, 3c63ead | met |
+| Flat timing of both levels | no miss; every leaf pin within its slew and capacitance limits | r16: no leaf pin over a limit (r15 had 1,008 tile pins over the slew limit), setup -10.0 ps at SS (`scan_in[14]` into tile 14, mode func), hold -4.0 ps at FF (`drain_sel` into tile 7); r15: setup +14.0 ps, hold +2.3 ps (project check) | r16, 3c63ead; r15, 563a7d7 | open in r16 |
 | Issue rate, 128-step intervals | at least 97% | 100% | bench `workload` | met |
-| Whole unit | about 340,000 placed cells | 372,721 (16 x 21,581 + 27,425); sign-off's count over both levels is 326,375 | r11, r14 | 9.6% over (by the sum) |
+| Whole unit | about 340,000 placed cells | 373,527 (16 x 21,581 + 28,231) | r11, r16 | 9.9% over |
 | Tile utilization and shape | 60%, about 3:1 | 63.9%, 117.18 x 40.50 um (2.89:1) | r11, 5f69ccf | met |
-| Outline | tile 4,975 um2, top 163,000 um2 | 4,745.8 um2, 162,379.7 um2 | r11, r14 | met |
+| Outline | tile 4,975 um2, top 163,000 um2 | 4,745.8 um2, 162,379.7 um2 | r11, r16 | met |
 | Channels between tiles | 12 um or less | 7.24 to 7.67 um (x), 11.88 to 11.90 um (y) | r13, 4c5af59 | met |
-| SLVT share | 28% or less | tile 15.9%, top 7.9%, unit 15.4% | r09, r10 | met |
-| Static IR drop | 1% tile, 2% top | tile within 1%; top 1.70% (sign-off `ir`), VDD 1.02% and VSS 1.86% with workload power (project check) | r11, r14 | met |
-| Clock pin slew | 60 ps at TT | tile within; top 52.2 ps | r11, r14 | met |
-| DRC, LVS (traced), routing | clean | tile clean; top clean | r11, r14 | met |
+| SLVT share | 28% or less | tile 15.7%, top 9.4%, unit 15.2% (project check) | r11, r16 | met |
+| Static IR drop | 1% tile, 2% top | tile within 1%; top VDD 1.03% and VSS 1.86% with workload power (project check), sign-off `ir` passed | r11, r16 | met |
+| Clock pin slew | 60 ps at TT | tile within; top within (sign-off `clocks`) | r11, r16 | met |
+| DRC, LVS (traced), routing | clean | tile clean; top DRC and LVS clean, routing one M4 spacing marker (r16; clean in r15) | r11, r16 | open (routing) |
 | Coverage | 90% of lines and branches | 99.8% lines, 95% branches | CI | met |
 | Scan shift, four-state reset | every chain, no unknown control output | pass on both final netlists | r09, r10 | met |
 
-Both levels are signed off. In the released build (r14) the project's
-flat timing check, which reads both netlists with their SPEF, passed skew
-and hold at SS and FF and missed setup by 10.0 ps at SS on one path:
-`op_valid` to the fourth clone of the issue context gate. The top's
-constraints, its sign-off and the integration notes count input budgets
-from the mean clock arrival at the top's registers, where the path had
-+9.6 ps; the flat check counts from the mean over every register, the
-tiles' included, 19.4 ps later. In r15 the last closing stage delays that
-gate's clock, and the flat check passes (setup +14.0 ps). `signoff/pending`
-holds no row for the r15 build.
+The top's open items in r16 stand in `signoff/pending`. The flat check
+on r16 passed slew, capacitance and skew (87.6 ps at SS, 85.4 ps at FF)
+and missed setup by 10.0 ps and hold by 4.0 ps on two paths into the
+tiles, where the views are optimistic (`make compare-abstract`: up to
+73.6 ps of setup at `scan_in` and 15.5 ps of hold at FF at `drain_sel`),
+so the top's sign-off passed them. The flat check reads both netlists with their SPEF and counts input budgets
+from the mean clock arrival over every register, the tiles' included;
+the top's constraints, its sign-off and the integration notes count them
+from the mean over the top's own registers. On the release's build (r14)
+the flat check missed setup by 10.0 ps on `op_valid` to the issue context
+gate's fourth clone, which r15 cleared, and on r15 it found 1,008 tile
+pins over the slew limit, which r16 cleared.
 
 Known weaknesses, besides the open items:
 
@@ -70,10 +87,22 @@ Known weaknesses, besides the open items:
   reset from the fifth cycle to the fourth, which the specification allows;
   the second changes nothing that a port can see. The bench's reset sweeps
   that were added for them are in run record `runs/mutants_r11.rst`.
-- The top's LEF abstract blocks its whole bounding box, the notch included,
-  on every layer.
-- The three Liberty views of each level share one library name, so a tool
-  that loads several of them warns (STA-1140).
+- The tiles' Liberty views hold scalar setup and hold values, written at
+  an ideal input slew. Within the 320 ps limit that they now carry, the
+  extra delay of a tile's first cell at the top's slew is missing from
+  them: on r16 they were optimistic by up to 93.5 ps of setup and
+  74.9 ps of hold against flat timing (`make compare-abstract`). The
+  top's sign-off times the top through them; the flat check covers the
+  difference.
+- The tile keeps a shared tie cell for its constant inputs (it is signed
+  off with it); only the top gives each load its own.
+- The last stage's copy of a clock gate's enable logic is a local repair
+  of the placement, which put the logic beside its other loads and far
+  from the gate. The enable logic's placement itself is not constrained.
+- The hand-off copies of the Liberty views carry the corner in their
+  library name; the build's views, which sign-off and the top's flow
+  read, share one name, so a tool that loads several of those warns
+  (STA-1140).
 - The hand-off read-back, in plain OpenSTA, finds 8,281 endpoints without
   a check in mode shift, because OpenSTA passes no rising edge through a
   clock gate whose test enable is held at 1. Sign-off times those
@@ -92,10 +121,13 @@ Known weaknesses, besides the open items:
   the last stage routes only the nets that it changed. On a trial with
   637 changed nets that incremental route stopped with a broken port net
   (`DRT-0206`); the last stage then falls back to a route of the whole
-  level along its guides, which r14 did not need (24 nets).
-- The top's setup slack at SS is +9.6 ps on that one input path, and its
-  hold slack +3.1 ps at FF: little margin for a change of extraction or
-  of the tile's views.
+  level along its guides, which r14 did not need (24 nets). In r16 the
+  incremental route stopped with `DRT-1231` (a pin without an access
+  point), and the full route that followed left 211 markers in the
+  router's own report, which the stage does not check; sign-off's
+  routing check found one spacing marker (`signoff/pending`).
+- The top's setup slack at SS is +27.5 ps and its hold slack +6.7 ps
+  (r16): little margin for a change of extraction or of the tile's views.
 
 ## Release 1.0
 
@@ -120,7 +152,7 @@ build's but for the bench's run time, and the release run passed
 it: targets, IR, tile and top scan shift and the four-state check pass;
 flat timing fails on one input path by 10.0 ps (below). The hand-off
 views of that build read back in both modes (record
-`runs/handoff_r14.rst`). Later commits change documents only.
+`runs/handoff_r14.rst`). Later commits change the last closing stage (3d7cbc6, run r15) and the flow and views (from fe4fe87, run r16).
 
 Open at the release:
 
@@ -138,9 +170,14 @@ gate's registers stay ahead of the top's latest register (run r15, record
 `runs/r14_opu_top_close.rst`, section 6). Built in the working folder,
 where only the last closing stage and the final stage were redone, the
 top ends `SIGNOFF PASS` (setup +31.8 ps at SS, hold +3.5 ps at FF; figures
-in `runs/signoff.csv`) and the flat check passes (setup +14.0 ps, skew
-87.2 ps at SS). Release 1.0 is built without this change, and no
-`make signoff` from an empty build folder has run on it yet.
+in `runs/signoff.csv` until r16) and the flat check passes (setup
++14.0 ps, skew 87.2 ps at SS). Release 1.0 is built without this
+change; `make signoff` from an empty build folder at 563a7d7 rebuilt r15
+with the same figures and `10 passed, 0 failed`. Run r16 followed
+(above); its hand-off views differ from the release's in the top's LEF
+(obstructions cut back to the L), the Liberty copies' library names and
+each input's slew limit, and the GDS's marker layers (record
+`runs/r16_tile_ports.rst`, section 6).
 
 ## RTL freeze
 
@@ -192,14 +229,17 @@ It builds both levels from the committed files to GDS and hand-off views
 `build/handoff/`), runs `signoff` on the tile and then on the top, and runs
 the project's checks: `check-targets` (SLVT share, utilization, tile shape,
 channels), `check-ir` (top IR with the bump model), `check-flat-timing` (both
-netlists with SPEF, skew across the hierarchy), `check-scan-tile`,
-`check-scan-top` and `check-xprop`. `make check-selftest` and
+netlists with SPEF: setup, hold, skew across the hierarchy, and slew and
+capacitance at every leaf pin), `compare-abstract` (the slack through every
+tile port with the tiles' Liberty views against flat timing, reported, not
+judged), `check-scan-tile`, `check-scan-top` and `check-xprop`. `make check-selftest` and
 `make check-sim-selftest` run each check on a bad input. Other targets:
 
     make opu_tile-gds        tile to GDS
     make opu_top-gds         top to GDS (needs the tile)
     make handoff             hand-off views of both levels in build/handoff
     make handoff-readback    read the hand-off views back as integration does
+    make handoff-readback-selftest  the read-back on six bad views
     make bumps               bump feed points of the top from its grid
     make function-top        lock, design and bench checks of the top
     make vectors             regenerate the vectors from the model
