@@ -18,14 +18,11 @@ are given in the specification (OPU FP8 Outer-Product Unit: Specification)
 and the interface document (OPU Interface). This datasheet gives what core
 integration needs besides them.
 
-The tile is signed off in run r11 and the top in run r15, on which every
-project check passed. The views of the committed flow are those of run
-r16, which limits the slew at every tile input; its top is open on one
-routing marker at sign-off and on two paths into the tiles in the
-project's flat check (setup -10.0 ps at SS, hold -4.0 ps at FF), listed
-in ``signoff/pending``. Every figure names the run that made it: r11
-for the tile, r16 for the top, and r14, r13 or r10 where a later run gave
-no figure of its own.
+The tile is signed off in run r11 and the top in run r17, which the
+committed flow builds and on which every project check passed, the flat
+timing of both levels included. Every figure names the run that made
+it: r11 for the tile, r17 for the top, and r16, r14, r13 or r10 where a
+later run gave no figure of its own.
 
 ``make handoff`` writes the views of each level into
 ``build/handoff/opu_tile/`` and ``build/handoff/opu_top/``, as the table
@@ -47,8 +44,10 @@ reads them.
      - timing model at SS (0.63 V, 100 C), TT and FF (0.77 V, 25 C), written
        in mode func without the input drivers, one session a corner; the
        library is named after the level and the corner
-       (``opu_tile_slow``), and every input pin carries the kit's
-       ``max_transition`` of 320 ps
+       (``opu_tile_slow``); every input pin carries a
+       ``max_transition`` of 160 ps, and its setup and hold values
+       carry the level's 5% derates, setup at that slew and hold at a
+       sharp edge (run r17)
    * - ``LEVEL.v``
      - netlist without fill, taps and decaps
    * - ``LEVEL.spef``
@@ -166,21 +165,21 @@ figures are given below.
      - FF
      - Run
    * - Top ``clk`` insertion delay, registers of both levels, routed top
-     - 600.1 to 687.7 ps
-     - 317.6 to 403.0 ps
-     - r16
+     - 593.9 to 691.3 ps
+     - 313.7 to 394.9 ps
+     - r17
    * - Top ``clk`` skew, both levels, routed top
-     - 87.6 ps
-     - 85.4 ps
-     - r16
+     - 97.4 ps
+     - 81.1 ps
+     - r17
    * - Top ``apb_clk`` insertion delay
-     - 143.9 to 165.8 ps
-     - 76.3 to 86.3 ps
-     - r16
+     - 145.2 to 165.9 ps
+     - 77.0 to 86.4 ps
+     - r17
    * - Top ``apb_clk`` skew
-     - 21.9 ps
-     - 10.0 ps
-     - r16
+     - 20.7 ps
+     - 9.4 ps
+     - r17
    * - Tile ``clk`` insertion delay, mean
      - 340.2 ps
      - 178.9 ps
@@ -204,7 +203,7 @@ not those inside the tiles: counted over every register, the tiles'
 included, the mean lies about 19 ps later at SS (19.4 ps in run r14), and
 the project's flat check times the inputs from that later mean (in r14
 the path from ``op_valid`` to the issue context gate's fourth clone had
-+9.6 ps against the budget as given and -10.0 ps there; r15 and r16 pass
++9.6 ps against the budget as given and -10.0 ps there; r15 to r17 pass
 both ways). Every input is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF. The uncertainty is
 35 ps for setup and 8 ps for hold, on-chip variation is 5%, and the SRAM's
@@ -325,20 +324,20 @@ SRAM counted at 2 mW.
      - r11
    * - Top IR drop, VDD
      - 2%
-     - 1.03% (7.19 mV, project check with workload power)
-     - r16
+     - 1.03% (7.18 mV, project check with workload power)
+     - r17
    * - Top IR drop, VSS
      - 2%
      - 1.86% (13.00 mV, project check with workload power)
-     - r16
+     - r17
    * - Tile power, workload
      -
      - 5.81 mW
      - r11
    * - Top power with the tiles and SRAMs, workload
      -
-     - 139.2 mW
-     - r16
+     - 139.6 mW
+     - r17
 
 6. Resets
 =========
@@ -446,14 +445,21 @@ check.
        before run r16 obstruct the whole bounding box.
    * - Liberty views
      - Written in mode func only, so ``scan_en`` has no arc. VDD and VSS are
-       plain input pins without arcs. Setup and hold values are scalars,
-       written at an ideal input slew: within the 320 ps limit, the
-       extra delay of a tile's first cell at the slew that the top
-       delivers is not in them. Compared port by port with flat timing
-       on r15, where the top drove tile pins at up to 788 ps, the tile's
-       views were optimistic by up to 142.5 ps of setup and 76.1 ps of
-       hold at SS (run record r16); the project's flat check times these
-       paths and judges the slew at every leaf pin.
+       plain input pins without arcs. Setup and hold values are scalars.
+       ``write_timing_model`` writes them nominal and for a sharp edge;
+       since run r17 each is moved by the port's slack with the level's
+       derates, setup at the 160 ps limit, so that they err on the safe
+       side at the pin. Compared port by port with flat timing, the
+       tile's views were optimistic by up to 142.5 ps of setup on r15
+       (run record r16). On r17 they err on the safe side at setup
+       outside the drain chain, and are optimistic by 8.7 ps of hold at
+       most there; between two tiles on the drain chain they are
+       optimistic by up to 41.2 ps of setup and 52.4 ps of hold at SS
+       and 30.7 ps of hold at FF, where those ports have 563.2, 128.2
+       and 44.0 ps flat (run record r17). A view's clock-to-output
+       table serves both the early and the late path. The project's
+       flat check times these paths and judges the slew at every leaf
+       pin.
    * - Hold at FF across a tile pin
      - OpenSTA takes the tile's insertion delay from the Liberty view read
        first (slow) at every corner, so these figures are estimates in any

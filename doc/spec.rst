@@ -467,13 +467,16 @@ lie on nets with less than 100 ps of slack are copied to the clock gate's
 place, with a repeater every 60 um on the inputs that keep their far nets
 (run r16).
 
-Each level's Liberty views limit the slew at every input pin to 320 ps,
-the limit of the kit's cells that stand behind the pins, so that the top
-repairs the wires into the tiles and sign-off checks them (run r16). The
-views' setup and hold values are scalars written at an ideal input slew;
-the project's flat check times the paths through the tile pins at the
-slew that the top delivers. Every constant input of the top has a tie
-cell of its own beside it.
+Each level's Liberty views limit the slew at every input pin to 160 ps,
+so that the top repairs the wires into the tiles and sign-off checks
+them (runs r16 and r17). The views' setup and hold values are scalars.
+Each carries the level's 5% derates, which a check in a view does not
+get at the level above, and each setup value is written at the 160 ps
+limit, each hold value at a sharp edge, so that within the limit the
+view errs on the safe side at the pin (run r17). The clock pin is timed
+at 20 ps of slew. The project's flat check times the paths through the
+tile pins as built. Every constant input of the top has a tie cell of
+its own beside it.
 
 The scan ports stand in the RTL of both levels. The top's chain i (i < 16)
 enters at ``scan_in[i]`` and runs through the four chains of tile i, which the
@@ -656,11 +659,14 @@ Top (own)                               25,799 cells, setup -2.5 ps, hold
                                         +3.1 ps, 139.1 mW, signed off (r14);
                                         28,231 cells, setup +27.5 ps, hold
                                         +6.7 ps, 139.2 mW, open on one
-                                        routing marker (r16)
+                                        routing marker (r16); 29,011
+                                        cells, setup +29.0 ps, hold
+                                        +2.2 ps, 139.6 mW, signed off (r17)
 Whole unit                              365,559 cells, 15.4% SLVT (r09, r10)
 Skew across the hierarchy, SS           334.8 ps (r10), 116.7 ps (r13),
                                         87.2 ps (r14; 87.1 ps at FF), 87.6 ps
-                                        (r16; 85.4 ps at FF)
+                                        (r16; 85.4 ps at FF), 97.4 ps (r17;
+                                        81.1 ps at FF)
 ======================================  ====================================
 
 10. RTL freeze

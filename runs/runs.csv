@@ -16,3 +16,4 @@ r13,opu_top,4c5af59,final,34.7,0.0,-25.4,0,0,162380,26507,serpentine chains with
 r14,opu_top,be7e741,final,9.6,0.0,3.1,0,0,162380,27425,closing stages on the routed r13 database: 3 clock-leaf drivers moved to their sinks and 545 registers delayed; slew and hold repaired with margins; SIGNOFF PASS; flat skew 87.2 ps SS / 87.1 FF; flat setup -10.0 ps on one input path
 r15,opu_top,3d7cbc6,final,31.8,0.0,3.5,0,0,162380,27441,last stage delays the issue context gate's fourth clone (enable check 18.5 ps against a 30 ps margin); sign-off PASS; flat check passes: setup +14.0 ps at SS and skew 87.2 ps SS / 87.1 FF
 r16,opu_top,3c63ead,final,27.5,0.0,6.7,0,1,162380,28231,tile views limit input slew to 320 ps and the top ties each constant load on its own (r15 had 1008 tile pins over the limit); SRAM clock buffers beyond 40 um; sign-off fails on routing only: one M4 spacing marker at the west notch edge after the last stage's full reroute; record passed within 2% of r15
+r17,opu_top,aa10e14,final,29.0,0.0,2.2,0,0,162380,29011,views carry the derates and setup at a 160 ps pin slew limit; top setup repair keeps buffers; last stage reroutes after DRT-1231 in a new session (not needed in r17); sign-off PASS after --record (cell area +5.5%); flat check passes: setup +29.0 ps SS, hold +1.0 SS / +5.8 FF, skew 97.4 ps SS / 81.1 FF

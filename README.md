@@ -9,36 +9,36 @@ hardened MAC tiles (`opu_tile`) inside an L-shaped top partition (`opu_top`)
 with eight 128x64 SRAMs, a read-out port to the core's load-store path and an
 APB slave on its own clock.
 
-![Routed top, run r16](runs/img/r16_opu_top_routed.png)
+![Routed top, run r17](runs/img/r17_opu_top_routed.png)
 
 The RTL was frozen at commit d99065f (specification, section 10), and two
 changes called for by run r10's reports followed it. The tile is signed
 off in run r11 (`SIGNOFF PASS`, rebuilt with the same figures by every
-`make signoff` since). The top was signed off in run r15: `make signoff`
-from an empty build folder at 563a7d7 ended `10 passed, 0 failed`, with
-`SIGNOFF PASS` at both levels and every project check passing (record
-`runs/r14_opu_top_close.rst`, section 6). The committed flow builds run
-r16, whose top is open on one routing marker at sign-off and on two
-paths into the tiles in the project's flat check (below and
-`signoff/pending`; record `runs/r16_tile_ports.rst`).
+`make signoff` since). The top is signed off in run r17, which the
+committed flow builds: in its `make signoff` the tile passed, the top
+passed every check but two, `routing`, which failed only because
+`signoff/pending` still held r16's marker, and `record`, since the cell
+area had grown 5.5%; a second sign-off run on the same build recorded
+the figures and ended `SIGNOFF PASS opu_top`. Every project check
+passed, the flat check included (record `runs/r17_view_margins.rst`).
+`signoff/pending` has no rows (the file is removed).
 
-Run r16 answers a comparison of the tiles' Liberty views with flat
-timing at every tile port. On r15 the views were optimistic by up to
-142.5 ps, because the top drove 1,008 tile input pins above the kit's
-320 ps slew limit (788 ps on the A and B broadcasts, 1,348 ps on one tie
-net across the die), which neither the views nor sign-off limited. The
-views now carry that limit on every input, the top gives each constant
-input its own tie cell, the flat check judges slew and capacitance at
-every leaf pin, and two closing steps followed from the rebuilt top: an
-SRAM far from an ungated clock leaf gets its own clock buffer, and a
-clock gate whose enable check still misses gets a copy of its enable
-logic at its place (specification, section 7). In r16's sign-off the
-top passed every check but `routing`, which found one M4 spacing marker
-between `issue_b[118]` and an obstruction at the notch edge (387.474,
-131.964 um), left by the last stage's full reroute (`SIGNOFF FAIL
-opu_top: 29 passed; failed: routing`). Its figures lie within 2% of r15's
-recorded ones (`record` passed): setup +27.5 ps at SS, hold +6.7 ps, and
-139.19 mW on the workload.
+Run r17 closes the two items that run r16 left. The tiles' Liberty
+views were optimistic against flat timing, and r16's flat check missed
+setup by 10.0 ps into `scan_in` and hold by 4.0 ps at FF into
+`drain_sel`: `write_timing_model` writes setup and hold values without
+the level's 5% derates, which a check in a view does not get at the
+level above, and for a sharp input edge. Each value of the views is
+now moved by the port's slack with the derates, setup at the pins' new
+160 ps slew limit. Run r16's one routing marker came from the last
+stage's route after the router had stopped on a pin without an access
+point (`DRT-1231`): such a route now goes on in a new session, which
+routed r16's closing database without a marker, and the stage reroutes
+the nets of any marker that the router reports. Run r16, before these
+changes, answered a comparison of the views with flat timing at every
+tile port (record `runs/r16_tile_ports.rst`): the top had driven 1,008
+tile input pins above the kit's 320 ps slew limit, which the views and
+sign-off did not limit.
 
 ## Targets and results
 
@@ -51,49 +51,51 @@ typical view, so paths through them are estimates.
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Core clock, tile | 1.111 ns | setup +14.9 ps, hold +11.7 ps | r11, 5f69ccf | met |
-| Core clock, top | 1.111 ns | setup +27.5 ps at SS, hold +6.7 ps, the worse of SS and FF, both modes | r16, 3c63ead | met |
-| APB clock | 4.0 ns | met at the top (flat skew 21.9 ps at SS) | r16, 3c63ead | met |
-| Skew across the hierarchy | 100 ps | 87.6 ps at SS, 85.4 ps at FF (flat timing, project check; r13 had 116.7 ps at SS) | r16, 3c63ead | met |
-| Flat timing of both levels | no miss; every leaf pin within its slew and capacitance limits | r16: no leaf pin over a limit (r15 had 1,008 tile pins over the slew limit), setup -10.0 ps at SS (`scan_in[14]` into tile 14, mode func), hold -4.0 ps at FF (`drain_sel` into tile 7); r15: setup +14.0 ps, hold +2.3 ps (project check) | r16, 3c63ead; r15, 563a7d7 | open in r16 |
+| Core clock, top | 1.111 ns | setup +29.0 ps at SS, hold +2.2 ps, the worse of SS and FF, both modes | r17, aa10e14 | met |
+| APB clock | 4.0 ns | met at the top (flat skew 20.7 ps at SS) | r17, aa10e14 | met |
+| Skew across the hierarchy | 100 ps | 97.4 ps at SS, 81.1 ps at FF (flat timing, project check; r16 had 87.6 ps, r13 116.7 ps at SS) | r17, aa10e14 | met |
+| Flat timing of both levels | no miss; every leaf pin within its slew and capacitance limits | setup +29.0 ps and hold +1.0 ps at SS, hold +5.8 ps at FF, no leaf pin over a limit (project check); r16 missed setup by 10.0 ps and hold by 4.0 ps into the tiles, r15 had 1,008 tile pins over the slew limit | r17, aa10e14 | met |
 | Issue rate, 128-step intervals | at least 97% | 100% | bench `workload` | met |
-| Whole unit | about 340,000 placed cells | 373,527 (16 x 21,581 + 28,231) | r11, r16 | 9.9% over |
+| Whole unit | about 340,000 placed cells | 374,307 (16 x 21,581 + 29,011) | r11, r17 | 10.1% over |
 | Tile utilization and shape | 60%, about 3:1 | 63.9%, 117.18 x 40.50 um (2.89:1) | r11, 5f69ccf | met |
-| Outline | tile 4,975 um2, top 163,000 um2 | 4,745.8 um2, 162,379.7 um2 | r11, r16 | met |
+| Outline | tile 4,975 um2, top 163,000 um2 | 4,745.8 um2, 162,379.7 um2 | r11, r17 | met |
 | Channels between tiles | 12 um or less | 7.24 to 7.67 um (x), 11.88 to 11.90 um (y) | r13, 4c5af59 | met |
-| SLVT share | 28% or less | tile 15.7%, top 9.4%, unit 15.2% (project check) | r11, r16 | met |
-| Static IR drop | 1% tile, 2% top | tile within 1%; top VDD 1.03% and VSS 1.86% with workload power (project check), sign-off `ir` passed | r11, r16 | met |
-| Clock pin slew | 60 ps at TT | tile within; top within (sign-off `clocks`) | r11, r16 | met |
-| DRC, LVS (traced), routing | clean | tile clean; top DRC and LVS clean, routing one M4 spacing marker (r16; clean in r15) | r11, r16 | open (routing) |
+| SLVT share | 28% or less | tile 15.7%, top 9.7%, unit 15.2% (project check) | r11, r17 | met |
+| Static IR drop | 1% tile, 2% top | tile within 1%; top VDD 1.03% and VSS 1.86% with workload power (project check), sign-off `ir` passed | r11, r17 | met |
+| Clock pin slew | 60 ps at TT | tile within; top within (sign-off `clocks`) | r11, r17 | met |
+| DRC, LVS (traced), routing | clean | clean at both levels (r16 had one M4 spacing marker at the top) | r11, r17 | met |
 | Coverage | 90% of lines and branches | 99.8% lines, 95% branches | CI | met |
-| Scan shift, four-state reset | every chain, no unknown control output | pass on both final netlists | r09, r10 | met |
+| Scan shift, four-state reset | every chain, no unknown control output | pass on both final netlists: the tile's 4 chains of 572 and the top's 17 chains (16 of 2,530 or 2,531, one of 71), and the four-state check | r17 | met |
 
-The top's open items in r16 stand in `signoff/pending`. The flat check
-on r16 passed slew, capacitance and skew (87.6 ps at SS, 85.4 ps at FF)
-and missed setup by 10.0 ps and hold by 4.0 ps on two paths into the
-tiles, where the views are optimistic (`make compare-abstract`: up to
-73.6 ps of setup at `scan_in` and 15.5 ps of hold at FF at `drain_sel`),
-so the top's sign-off passed them. The flat check reads both netlists with their SPEF and counts input budgets
-from the mean clock arrival over every register, the tiles' included;
-the top's constraints, its sign-off and the integration notes count them
-from the mean over the top's own registers. On the release's build (r14)
-the flat check missed setup by 10.0 ps on `op_valid` to the issue context
-gate's fourth clone, which r15 cleared, and on r15 it found 1,008 tile
-pins over the slew limit, which r16 cleared.
+In r17 the flat check passed every item at SS and FF. The skew across
+the hierarchy rose to 97.4 ps at SS (from 87.6 ps in r16), within the
+100 ps limit by 2.6 ps. The flat check reads both netlists with their
+SPEF and counts input budgets from the mean clock arrival over every
+register, the tiles' included; the top's constraints, its sign-off and
+the integration notes count them from the mean over the top's own
+registers. On the release's build (r14) the flat check missed setup by
+10.0 ps on `op_valid` to the issue context gate's fourth clone, which
+r15 cleared; on r15 it found 1,008 tile pins over the slew limit, which
+r16 cleared; on r16 it missed the two paths into the tiles that r17
+cleared.
 
-Known weaknesses, besides the open items:
+Known weaknesses:
 
 - Two top mutants survive (`tiles_released` stuck at 1, one tile's reset
   stage stuck at 1). The first only moves `op_ready`'s rise after a core
   reset from the fifth cycle to the fourth, which the specification allows;
   the second changes nothing that a port can see. The bench's reset sweeps
   that were added for them are in run record `runs/mutants_r11.rst`.
-- The tiles' Liberty views hold scalar setup and hold values, written at
-  an ideal input slew. Within the 320 ps limit that they now carry, the
-  extra delay of a tile's first cell at the top's slew is missing from
-  them: on r16 they were optimistic by up to 93.5 ps of setup and
-  74.9 ps of hold against flat timing (`make compare-abstract`). The
-  top's sign-off times the top through them; the flat check covers the
-  difference.
+- The tiles' Liberty views hold scalar setup and hold values and one
+  clock-to-output table for both the early and the late path. Since r17
+  each setup and hold value carries the derates and, for setup, the
+  160 ps slew limit, and away from the drain chain the views err on the
+  safe side (`make compare-abstract`). Between two tiles on the drain
+  chain they are still optimistic, by up to 41.2 ps of setup and
+  52.4 ps of hold at SS and 30.7 ps of hold at FF (r17), a difference
+  that was not traced to its cause; those ports have 563.2 ps, 128.2 ps
+  and 44.0 ps of slack flat. The top's sign-off times the top through
+  the views; the flat check times the paths as built.
 - The tile keeps a shared tie cell for its constant inputs (it is signed
   off with it); only the top gives each load its own.
 - The last stage's copy of a clock gate's enable logic is a local repair
@@ -118,16 +120,23 @@ Known weaknesses, besides the open items:
   estimate errs low, so a register is delayed rather than missed; the
   flat check measures the result (87.2 ps at SS in r14).
 - The closing stage routes the whole level again along its guides, and
-  the last stage routes only the nets that it changed. On a trial with
-  637 changed nets that incremental route stopped with a broken port net
-  (`DRT-0206`); the last stage then falls back to a route of the whole
-  level along its guides, which r14 did not need (24 nets). In r16 the
-  incremental route stopped with `DRT-1231` (a pin without an access
-  point), and the full route that followed left 211 markers in the
-  router's own report, which the stage does not check; sign-off's
-  routing check found one spacing marker (`signoff/pending`).
-- The top's setup slack at SS is +27.5 ps and its hold slack +6.7 ps
-  (r16): little margin for a change of extraction or of the tile's views.
+  the last stage routes only the nets that it changed, with those of the
+  cells beside them. A route that stops on a pin without an access point
+  (`DRT-1231`, as in r16) goes on in a new session, since a route after
+  that stop in the same session ended with 211 and 694 markers; this was
+  exercised on r16's closing database, not in r17, whose route did not
+  stop. Any other stop of the router (once `DRT-0206`, on a trial with
+  637 nets) leads to one route of the whole level along its guides in
+  the same session, which was not exercised since r14. Markers left in
+  the router's report have their nets routed again, up to three rounds,
+  and any left are stated in the stage's log, not judged there.
+- The top's setup slack at SS is +29.0 ps and its hold slack +2.2 ps
+  (r17), and its skew across the hierarchy 97.4 ps against 100 ps: little
+  margin for a change of extraction or of the tile's views.
+- The top's tree stage inserted 1,147 hold buffers in r17 (r13: 507),
+  most of them for the tile inputs' hold values with their derates, and
+  the closing stage 459 more; the top holds 29,011 cells, the unit
+  374,307 against about 340,000.
 
 ## Release 1.0
 
@@ -152,7 +161,7 @@ build's but for the bench's run time, and the release run passed
 it: targets, IR, tile and top scan shift and the four-state check pass;
 flat timing fails on one input path by 10.0 ps (below). The hand-off
 views of that build read back in both modes (record
-`runs/handoff_r14.rst`). Later commits change the last closing stage (3d7cbc6, run r15) and the flow and views (from fe4fe87, run r16).
+`runs/handoff_r14.rst`). Later commits change the last closing stage (3d7cbc6, run r15), the flow and views (from fe4fe87, run r16), and the views' setup and hold values and the last stage's route (from 01c56f2, run r17).
 
 Open at the release:
 
