@@ -33,9 +33,10 @@ delay, plus 48.4 ps of library setup time, less 324.8 ps of nominal
 clock insertion. With the 5% derates the same path gives -143.3 ps.
 ``write_timing_model`` therefore writes nominal values, and:
 
-- The level above derates the view's clock-to-output arcs as cells (a
-  ``chain_out[144]`` arc of 523.4 ps read 528.5 ps late and 465.6 ps
-  early at the top), but a setup or hold value is a check and is not
+- A view's clock-to-output arcs are cell arcs, which the level above
+  derates like any cell's (at the top, ``chain_out[144]``'s arc read
+  528.5 ps late and 465.6 ps early, the view's table giving about 500 ps
+  at the pin's load), but a setup or hold value is a check and is not
   derated. Flat, the capturing tile's clock tree is early-derated for
   setup and late-derated for hold, and its first cells late- or
   early-derated: 5% of about 330 ps of insertion and 110 ps of data at
@@ -68,7 +69,10 @@ clock-to-output at the clock pin's slew.
   top's tree delivered 16.4 to 17.2 ps at the tile pins in r16).
 - On the tile's r16 build the margins came out, at SS, 38.1 to 65.9 ps
   of setup and 20.0 to 24.3 ps of hold; at FF, 21.3 to 44.0 ps and 10.7
-  to 13.4 ps. The tile's LEF is unchanged.
+  to 13.4 ps. The tile's LEF is unchanged. The top's own hand-off views
+  get the same treatment; on r16's top, its slow view's margins reached
+  112.0 ps of setup and 49.4 ps of hold (its inputs' ``apb_rst_n`` hold
+  is untimed by the SDC and has no hold value).
 
 The views written so were set against flat timing on r16's top (the
 project's ``scripts/abstract_ports.tcl`` with the new views,
@@ -129,8 +133,10 @@ changed the repairs). Two trials:
       touch: 0 router markers remain
       touch: setup 27.5 ps, hold 6.4 ps, 0 endpoints miss, 0 pins over the slew limit
 
-So a route after the router's stop goes wrong in the session that
-stopped, and routes clean in a new one. Sign-off was not run on this
+In these trials, and in r16, a route after the router's stop in the
+session that stopped ended with hundreds of markers, and the same route
+in a new session ended clean; the cause inside the router was not
+traced. Sign-off was not run on this
 trial's database.
 
 5. Run r17
