@@ -242,3 +242,34 @@ check and wrote the top's figures to ``runs/signoff.csv``::
     cell_area_um2=4105.7 wire_length_um=4.9947e+05
 
 With no row left, ``signoff/pending`` is removed.
+
+7. make signoff at the committed figures
+========================================
+
+At 7cb8434, which commits the recorded figures and removes the pending
+list, ``make signoff`` ran again on the same build. No stage was redone
+(no input's content had changed), and it ended::
+
+    SIGNOFF PASS opu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS opu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    physical targets: PASS (0 of 9 items failed)
+    IR drop of the top: PASS
+    flat timing slow: PASS
+    flat timing fast: PASS
+    abstract against flat slow: compared
+    abstract against flat fast: compared
+    scan shift opu_tile: PASS
+    scan shift opu_top: PASS
+    four-state check: PASS
+    11 passed, 0 failed
+
+with the figures of section 5. ``make handoff`` and ``make
+handoff-readback`` on that build then passed in both modes (func and
+shift); in mode shift OpenSTA again found 8,281 endpoints without a
+check, as in earlier read-backs. The CI command from a clean clone at
+7cb8434, with an empty home folder, ended ``12 passed, 0 failed``.
+
+This build's folder started empty at fe4fe87 (run r16) and was carried
+through the commits of r16 and r17; at each, a stage was redone where
+the content of its inputs had changed. r17 was not built from an empty
+folder.

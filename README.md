@@ -19,9 +19,15 @@ committed flow builds: in its `make signoff` the tile passed, the top
 passed every check but two, `routing`, which failed only because
 `signoff/pending` still held r16's marker, and `record`, since the cell
 area had grown 5.5%; a second sign-off run on the same build recorded
-the figures and ended `SIGNOFF PASS opu_top`. Every project check
-passed, the flat check included (record `runs/r17_view_margins.rst`).
-`signoff/pending` has no rows (the file is removed).
+the figures and ended `SIGNOFF PASS opu_top`. With the figures and the
+empty pending list committed, `make signoff` at 7cb8434 on the same
+build redid no stage and ended `11 passed, 0 failed`: `SIGNOFF PASS` at
+both levels (`opu_top: 30 passed`), and every project check passed, the
+flat check included (record `runs/r17_view_margins.rst`, section 7).
+The build folder started empty at fe4fe87, and each later commit's
+stages were redone where their inputs' content had changed; no build of
+r17 from an empty folder was made. `signoff/pending` has no rows (the
+file is removed).
 
 Run r17 closes the two items that run r16 left. The tiles' Liberty
 views were optimistic against flat timing, and r16's flat check missed
