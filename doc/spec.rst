@@ -591,7 +591,11 @@ Routed and closed, the top holds 27,425 placed cells (run r14) against
 hold and slew repair and the placement buffers add 5,377. The top's own
 logic is therefore taken as about 27,000 placed cells, and the whole unit
 as 16 x 21,581 + 27,425 = 372,721 placed cells (r11, r14), 9.6% above the
-requirement's figure of about 340,000. The
+requirement's figure of about 340,000. Since the tile views carry their
+derates and a 160 ps slew limit (run r17), the top's repairs add more
+buffers at the tile inputs: r17 holds 29,011 placed cells, 6,963 above
+synthesis, and the whole unit 16 x 21,581 + 29,011 = 374,307, 10.1%
+above. The
 outline is derived from the real tile: snapped to the site and row grid, a
 quadrant is 3 x 117.18 + 36.0 = 387.5 um wide and 2 x 40.50 + 11.88 +
 2 x 5.94 = 104.8 um high.
