@@ -190,10 +190,26 @@ signoff:
 	test $$failed -eq 0
 
 # ======================================================================
+# Run tables
+# ======================================================================
+# Every row of the run tables has the header's fields. The self-test
+# gives it a row with a note split by an unquoted comma.
+
+.PHONY: check-records
+
+check-records:
+	@$(PYTHON) scripts/check_records.py
+	@mkdir -p build/checks
+	@{ cat runs/runs.csv; echo 'r99,opu_top,0000000,final,1.0,0.0,1.0,0,0,1,1,a note, split'; } > build/checks/bad_runs.csv
+	@if $(PYTHON) scripts/check_records.py build/checks/bad_runs.csv > build/checks/bad_runs.log; then \
+	  echo "check-records: a split row passed"; exit 1; \
+	else grep -q 'bad_runs.csv:[0-9]*: 13 fields' build/checks/bad_runs.log && echo "check-records: a split row fails"; fi
+
+# ======================================================================
 # Continuous integration
 # ======================================================================
 
-CI_STEPS := model-test function-top function-tile mutants-top coverage-top coverage-tile \
+CI_STEPS := model-test check-records function-top function-tile mutants-top coverage-top coverage-tile \
             opu_tile-place early-tile opu_tile-check check-scan-tile \
             opu_top-synth early-top
 

@@ -12,8 +12,8 @@ r10,opu_top,47f556f,final,-2.5,-2.5,-274.9,0,6,162380,25799,first route and sign
 r11,opu_tile,5f69ccf,final,14.9,0.0,11.7,0,0,4745.8,21581,SIGNOFF PASS; registers balanced by delay buffers at branch points; clock skew 39.9 ps (r09 71.4) and latency 340 ps at SS; SLVT 15.3%
 r11,opu_top,2ffacfa,global_route,13.5,0.0,-29.5,16821,,113378.7,26397,clock-tree stage: registers 621-672 ps at SS and 1166 legal hold buffers after balancing and 38 gate clones; global route stopped after 50 congestion iterations (GRT-0116); the placement alone gave 18391 after 3
 r12,opu_top,d19a8c1,global_route,13.1,0.0,5.0,3941,,113415.6,26446,serpentine drain chains; placement converges in global route (0 after 7 iterations); after the tree global route stopped with 3941 (GRT-0116) at the west notch margin and the outer row-to-row hops
-r13,opu_top,4c5af59,final,34.7,0.0,-25.4,0,0,162380,26507,serpentine chains with 9/7.5/12 um margins and channels; soft blockage beside the south notch; routed clean; sign-off: hold 38 endpoints (-25.4 ps), 83 data and 8 clock pins over slew, flat skew 116.7 ps SS; IR 1.02/1.86%
+r13,opu_top,4c5af59,final,34.7,0.0,-25.4,0,0,162380,26507,"serpentine chains with 9/7.5/12 um margins and channels; soft blockage beside the south notch; routed clean; sign-off: hold 38 endpoints (-25.4 ps), 83 data and 8 clock pins over slew, flat skew 116.7 ps SS; IR 1.02/1.86%"
 r14,opu_top,be7e741,final,9.6,0.0,3.1,0,0,162380,27425,closing stages on the routed r13 database: 3 clock-leaf drivers moved to their sinks and 545 registers delayed; slew and hold repaired with margins; SIGNOFF PASS; flat skew 87.2 ps SS / 87.1 FF; flat setup -10.0 ps on one input path
 r15,opu_top,3d7cbc6,final,31.8,0.0,3.5,0,0,162380,27441,last stage delays the issue context gate's fourth clone (enable check 18.5 ps against a 30 ps margin); sign-off PASS; flat check passes: setup +14.0 ps at SS and skew 87.2 ps SS / 87.1 FF
 r16,opu_top,3c63ead,final,27.5,0.0,6.7,0,1,162380,28231,tile views limit input slew to 320 ps and the top ties each constant load on its own (r15 had 1008 tile pins over the limit); SRAM clock buffers beyond 40 um; sign-off fails on routing only: one M4 spacing marker at the west notch edge after the last stage's full reroute; record passed within 2% of r15
-r17,opu_top,aa10e14,final,29.0,0.0,2.2,0,0,162380,29011,views carry the derates and setup at a 160 ps pin slew limit; top setup repair keeps buffers; last stage reroutes after DRT-1231 in a new session (not needed in r17); sign-off PASS after --record (cell area +5.5%); flat check passes: setup +29.0 ps SS, hold +1.0 SS / +5.8 FF, skew 97.4 ps SS / 81.1 FF
+r17,opu_top,aa10e14,final,29.0,0.0,2.2,0,0,162380,29011,"views carry the derates and setup at a 160 ps pin slew limit; top setup repair keeps buffers; last stage reroutes after DRT-1231 in a new session (not needed in r17); sign-off PASS after --record (cell area +5.5%); flat check passes: setup +29.0 ps SS, hold +1.0 SS / +5.8 FF, skew 97.4 ps SS / 81.1 FF"
