@@ -57,7 +57,10 @@ The findings of the first review are given below.
      - serious
      - Every clock gate is open while its domain's reset is asserted
        (specification section 6.3).
-     - run ``core_reset``
+     - run ``core_reset``; in the MAC cells the hazard cannot arise,
+       because every interval after a reset restarts the local sums, so
+       no port shows whether their gates are open during reset (run
+       record, tile mutants, section 4)
    * - R4
      - ``rst_n`` falls with ``op_valid`` and ``op_ready`` high. The core
        counts the operation as accepted while R0 is cleared. The other
