@@ -36,9 +36,9 @@ lines and survivors are given below::
     mutant 23 (equivalent): rtl/opu_mac_cell.sv:151: '~rst_n' stuck at 0, in the logic of u_tile_0.g_column[8].u_cell.shadow_enable
 
 The tile's draw runs the top's bench with the tile in place
-(``dut.u_tile_0``). The top's draw proved mutant 23 equivalent: the
-shadow registers' gate, forced shut during reset, changes no output of
-the top, which is the mechanism of survivor 14 on the other gate.
+(``dut.u_tile_0``). The top's draw proved mutant 23 equivalent: a shadow
+gate that the reset no longer opens changes no output of the top, which
+is the mechanism of survivor 14 on the local sum's gate.
 
 3. What each survivor changes
 =============================
