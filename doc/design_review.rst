@@ -128,7 +128,8 @@ The findings of the first review are given below.
        accept registers (specification section 9).
      - setup at SS on the ``op_`` inputs: met at sign-off in r14
        (+9.6 ps on ``op_valid`` to the issue context gate's fourth
-       clone), in r16 (worst setup +27.5 ps) and in r17 (+29.0 ps);
+       clone), in r16 (worst setup +27.5 ps), in r17 (+29.0 ps) and
+       in r18 (+38.2 ps);
        the flat check,
        which counts the budget from the mean arrival over every
        register, tiles included, had -10.0 ps there in r14 and passes

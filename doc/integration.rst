@@ -18,11 +18,12 @@ are given in the specification (OPU FP8 Outer-Product Unit: Specification)
 and the interface document (OPU Interface). This datasheet gives what core
 integration needs besides them.
 
-The tile is signed off in run r11 and the top in run r17, which the
-committed flow builds and on which every project check passed, the flat
-timing of both levels included. Every figure names the run that made
-it: r11 for the tile, r17 for the top, and r16, r14, r13 or r10 where a
-later run gave no figure of its own.
+Both levels are signed off in run r18, built from an empty folder at
+the release commit of release 1.1, on which every project check passed,
+the flat timing of both levels included. The tile's figures are those of
+run r11, which every build since has repeated. Every figure names the
+run that made it: r11 for the tile, r18 for the top, and r17, r16, r14,
+r13 or r10 where a later run gave no figure of its own.
 
 ``make handoff`` writes the views of each level into
 ``build/handoff/opu_tile/`` and ``build/handoff/opu_top/``, as the table
@@ -165,21 +166,21 @@ figures are given below.
      - FF
      - Run
    * - Top ``clk`` insertion delay, registers of both levels, routed top
-     - 593.9 to 691.3 ps
-     - 313.7 to 394.9 ps
-     - r17
+     - 585.8 to 665.5 ps
+     - 310.9 to 392.6 ps
+     - r18
    * - Top ``clk`` skew, both levels, routed top
-     - 97.4 ps
-     - 81.1 ps
-     - r17
+     - 79.7 ps
+     - 81.7 ps
+     - r18
    * - Top ``apb_clk`` insertion delay
-     - 145.2 to 165.9 ps
-     - 77.0 to 86.4 ps
-     - r17
+     - 145.3 to 166.0 ps
+     - 77.1 to 86.4 ps
+     - r18
    * - Top ``apb_clk`` skew
      - 20.7 ps
-     - 9.4 ps
-     - r17
+     - 9.2 ps
+     - r18
    * - Tile ``clk`` insertion delay, mean
      - 340.2 ps
      - 178.9 ps
@@ -203,7 +204,7 @@ not those inside the tiles: counted over every register, the tiles'
 included, the mean lies about 19 ps later at SS (19.4 ps in run r14), and
 the project's flat check times the inputs from that later mean (in r14
 the path from ``op_valid`` to the issue context gate's fourth clone had
-+9.6 ps against the budget as given and -10.0 ps there; r15 to r17 pass
++9.6 ps against the budget as given and -10.0 ps there; r15 to r18 pass
 both ways). Every input is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF. The uncertainty is
 35 ps for setup and 8 ps for hold, on-chip variation is 5%, and the SRAM's
@@ -324,12 +325,12 @@ SRAM counted at 2 mW.
      - r11
    * - Top IR drop, VDD
      - 2%
-     - 1.03% (7.18 mV, project check with workload power)
-     - r17
+     - 1.01% (7.04 mV, project check with workload power)
+     - r18
    * - Top IR drop, VSS
      - 2%
-     - 1.86% (13.00 mV, project check with workload power)
-     - r17
+     - 1.83% (12.80 mV, project check with workload power)
+     - r18
    * - Tile power, workload
      -
      - 5.81 mW
@@ -337,7 +338,7 @@ SRAM counted at 2 mW.
    * - Top power with the tiles and SRAMs, workload
      -
      - 139.6 mW
-     - r17
+     - r18
 
 6. Resets
 =========
@@ -451,12 +452,12 @@ check.
        derates, setup at the 160 ps limit, so that they err on the safe
        side at the pin. Compared port by port with flat timing, the
        tile's views were optimistic by up to 142.5 ps of setup on r15
-       (run record r16). On r17 they err on the safe side at setup
-       outside the drain chain, and are optimistic by 8.7 ps of hold at
+       (run record r16). On r18 they err on the safe side at setup
+       outside the drain chain, and are optimistic by 9.3 ps of hold at
        most there; between two tiles on the drain chain they are
-       optimistic by up to 41.2 ps of setup and 52.4 ps of hold at SS
-       and 30.7 ps of hold at FF, where those ports have 563.2, 128.2
-       and 44.0 ps flat (run record r17). A view's clock-to-output
+       optimistic by up to 40.0 ps of setup and 47.9 ps of hold at SS
+       and 30.2 ps of hold at FF, where those ports have 580.0, 121.2
+       and 43.3 ps flat (run record r18). A view's clock-to-output
        table serves both the early and the late path. The project's
        flat check times these paths and judges the slew at every leaf
        pin.

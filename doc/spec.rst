@@ -593,10 +593,9 @@ logic is therefore taken as about 27,000 placed cells, and the whole unit
 as 16 x 21,581 + 27,425 = 372,721 placed cells (r11, r14), 9.6% above the
 requirement's figure of about 340,000. Since the tile views carry their
 derates and a 160 ps slew limit (run r17), the top's repairs add more
-buffers at the tile inputs: r17 holds 29,011 placed cells, 6,963 above
-synthesis, and the whole unit 16 x 21,581 + 29,011 = 374,307, 10.1%
-above. The
-outline is derived from the real tile: snapped to the site and row grid, a
+buffers at the tile inputs: r18, built from an empty folder, holds
+29,617 placed cells, 7,569 above synthesis, and the whole unit
+16 x 21,581 + 29,617 = 374,913, 10.3% above. The outline is derived from the real tile: snapped to the site and row grid, a
 quadrant is 3 x 117.18 + 36.0 = 387.5 um wide and 2 x 40.50 + 11.88 +
 2 x 5.94 = 104.8 um high.
 
@@ -665,12 +664,16 @@ Top (own)                               25,799 cells, setup -2.5 ps, hold
                                         +6.7 ps, 139.2 mW, open on one
                                         routing marker (r16); 29,011
                                         cells, setup +29.0 ps, hold
-                                        +2.2 ps, 139.6 mW, signed off (r17)
+                                        +2.2 ps, 139.6 mW, signed off (r17);
+                                        29,617 cells, setup +38.2 ps, hold
+                                        +5.1 ps, 139.6 mW, built from an
+                                        empty folder, signed off (r18)
 Whole unit                              365,559 cells, 15.4% SLVT (r09, r10)
 Skew across the hierarchy, SS           334.8 ps (r10), 116.7 ps (r13),
                                         87.2 ps (r14; 87.1 ps at FF), 87.6 ps
                                         (r16; 85.4 ps at FF), 97.4 ps (r17;
-                                        81.1 ps at FF)
+                                        81.1 ps at FF), 79.7 ps (r18;
+                                        81.7 ps at FF)
 ======================================  ====================================
 
 10. RTL freeze

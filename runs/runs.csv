@@ -17,3 +17,6 @@ r14,opu_top,be7e741,final,9.6,0.0,3.1,0,0,162380,27425,closing stages on the rou
 r15,opu_top,3d7cbc6,final,31.8,0.0,3.5,0,0,162380,27441,last stage delays the issue context gate's fourth clone (enable check 18.5 ps against a 30 ps margin); sign-off PASS; flat check passes: setup +14.0 ps at SS and skew 87.2 ps SS / 87.1 FF
 r16,opu_top,3c63ead,final,27.5,0.0,6.7,0,1,162380,28231,tile views limit input slew to 320 ps and the top ties each constant load on its own (r15 had 1008 tile pins over the limit); SRAM clock buffers beyond 40 um; sign-off fails on routing only: one M4 spacing marker at the west notch edge after the last stage's full reroute; record passed within 2% of r15
 r17,opu_top,aa10e14,final,29.0,0.0,2.2,0,0,162380,29011,"views carry the derates and setup at a 160 ps pin slew limit; top setup repair keeps buffers; last stage reroutes after DRT-1231 in a new session (not needed in r17); sign-off PASS after --record (cell area +5.5%); flat check passes: setup +29.0 ps SS, hold +1.0 SS / +5.8 FF, skew 97.4 ps SS / 81.1 FF"
+r18,opu_top,c2d4241,final,37.6,0.0,5.1,0,0,162380,29617,"trial from an empty build folder before the key and last-stage changes; equal to the reported build up to the tree and not from global route on; SIGNOFF PASS at both levels (lock not applicable outside the project folder); flat setup +18.4 ps, hold +17.4 SS / +5.1 FF, skew 79.6 SS / 81.7 FF"
+r18,opu_tile,f0f4d73,final,14.9,0.0,11.7,0,0,4745.8,21581,release 1.1: built from an empty folder with r11's figures; SIGNOFF PASS and the release run passed
+r18,opu_top,f0f4d73,final,38.2,0.0,5.1,0,0,162380,29617,"release 1.1: built from an empty folder with every stage keyed on its inputs; the last stage leaves port nets as routed; SIGNOFF PASS; flat setup +18.3 ps, hold +17.4 SS / +5.1 FF, skew 79.7 SS / 81.7 FF; IR 1.01/1.83%"
