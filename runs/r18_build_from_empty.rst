@@ -226,7 +226,7 @@ was empty and failed (``there is no file
 build/signoff_runs/opu_tile/report.json``), and ``record`` then missed
 the power figure. It was run again once the tile's report stood::
 
-    (the second release run of the top was still running when this was written)
+    SIGNOFF PASS opu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 6. Open items and what was not run
 ==================================
@@ -236,4 +236,8 @@ views' optimism on the drain chain, the difference between machines from
 global route on (section 3), the port nets that the last stage leaves as
 routed, and the continuation after ``DRT-0206``, which was not seen to
 finish. Pictures: ``runs/img/r18_opu_top_routed.png`` and the README's
-smaller copy.
+smaller copy. The CI command, from a clean clone of f0f4d73 with an
+empty home folder, ended ``13 passed, 0 failed``. The scratch trials of
+section 4 ran in folders outside the repository; their scripts were
+copies of the last stage with the hold margin changed, and are not
+committed.

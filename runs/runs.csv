@@ -19,4 +19,4 @@ r16,opu_top,3c63ead,final,27.5,0.0,6.7,0,1,162380,28231,tile views limit input s
 r17,opu_top,aa10e14,final,29.0,0.0,2.2,0,0,162380,29011,"views carry the derates and setup at a 160 ps pin slew limit; top setup repair keeps buffers; last stage reroutes after DRT-1231 in a new session (not needed in r17); sign-off PASS after --record (cell area +5.5%); flat check passes: setup +29.0 ps SS, hold +1.0 SS / +5.8 FF, skew 97.4 ps SS / 81.1 FF"
 r18,opu_top,c2d4241,final,37.6,0.0,5.1,0,0,162380,29617,"trial from an empty build folder before the key and last-stage changes; equal to the reported build up to the tree and not from global route on; SIGNOFF PASS at both levels (lock not applicable outside the project folder); flat setup +18.4 ps, hold +17.4 SS / +5.1 FF, skew 79.6 SS / 81.7 FF"
 r18,opu_tile,f0f4d73,final,14.9,0.0,11.7,0,0,4745.8,21581,release 1.1: built from an empty folder with r11's figures; SIGNOFF PASS and the release run passed
-r18,opu_top,f0f4d73,final,38.2,0.0,5.1,0,0,162380,29617,"release 1.1: built from an empty folder with every stage keyed on its inputs; the last stage leaves port nets as routed; SIGNOFF PASS; flat setup +18.3 ps, hold +17.4 SS / +5.1 FF, skew 79.7 SS / 81.7 FF; IR 1.01/1.83%"
+r18,opu_top,f0f4d73,final,38.2,0.0,5.1,0,0,162380,29617,"release 1.1: built from an empty folder with every stage keyed on its inputs; the last stage leaves port nets as routed; SIGNOFF PASS and the release run passed; flat setup +18.3 ps, hold +17.4 SS / +5.1 FF, skew 79.7 SS / 81.7 FF; IR 1.01/1.83%"

@@ -166,11 +166,17 @@ folder gives.
 
 Release 1.1 is commit f0f4d73, signed off in run r18 (record
 `runs/r18_build_from_empty.rst`). In a clone whose build folder started
-empty, `make signoff` built both levels and ended `11 passed, 0 failed`;
-the first attempt in that clone was disturbed at the top's synthesis by a second make started in the same folder, so the top's folder was emptied, the top built again with `make opu_top-views` and `make signoff` run again in full, without redoing the tile's stages (record, section 5). `signoff run --release` then passed on both levels:
+empty, `make signoff` built both levels and ended `11 passed, 0 failed`.
+The first attempt in that clone was disturbed at the top's synthesis by a
+second make in the same folder, so the top's folder was emptied, the top
+built again with `make opu_top-views`, and `make signoff` run again in
+full without redoing the tile's stages. `signoff run --release` then
+passed on both levels. The top's first release run, started while `make
+signoff` rewrote the tile's sign-off report, failed for want of that
+report and was run again (record, section 5):
 
     SIGNOFF PASS opu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    (the top's release run was still running when this was written)
+    SIGNOFF PASS opu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 `make handoff` and `make handoff-readback` passed in both modes (func and
 shift). Open at the release: no row in `signoff/pending`; the known
