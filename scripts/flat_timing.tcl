@@ -257,14 +257,24 @@ foreach row $rows { puts $report $row }
 
 puts $report ""
 puts $report "clock latency at [dict get {slow SS fast FF} $corner], ps, midway between early and late"
-puts $report [format "%-18s %-8s %6s %8s %8s %8s" group clock pins min max spread]
-foreach group {"tile clock pins" "tile registers" "top registers" "SRAM clock pins"} {
+puts $report [format "%-18s %-8s %6s %8s %8s %8s %8s" group clock pins min max spread mean]
+foreach group {"tile clock pins" "tile registers" "top registers" "SRAM clock pins" "all registers"} {
   foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-    if {![dict exists $latency [list $group $clock]]} continue
-    set times [dict get $latency [list $group $clock]]
+    if {$group eq "all registers"} {
+      set times {}
+      foreach part {"tile registers" "top registers"} {
+        if {[dict exists $latency [list $part $clock]]} { lappend times {*}[dict get $latency [list $part $clock]] }
+      }
+      if {![llength $times]} continue
+    } elseif {[dict exists $latency [list $group $clock]]} {
+      set times [dict get $latency [list $group $clock]]
+    } else {
+      continue
+    }
     set low  [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
-    puts $report [format "%-18s %-8s %6d %8.1f %8.1f %8.1f" $group $clock [llength $times] $low $high [expr {$high - $low}]]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $report [format "%-18s %-8s %6d %8.1f %8.1f %8.1f %8.1f" $group $clock [llength $times] $low $high [expr {$high - $low}] $mean]
   }
 }
 
