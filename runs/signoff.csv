@@ -3,18 +3,18 @@ opu_tile,bench_cycles,7147
 opu_tile,bench_issue_rate_pct,100
 opu_tile,bench_workload_end_ns,6044.4
 opu_tile,bench_workload_start_ns,1777.6
-opu_tile,cell_area_um2,2801.88
+opu_tile,cell_area_um2,2652.8
 opu_tile,core_area_um2,4409.87
 opu_tile,die_area_um2,4745.79
 opu_tile,excepted_endpoints,0
 opu_tile,exceptions,4
-opu_tile,hold_slack_ns,0.011708
+opu_tile,hold_slack_ns,0.009179
 opu_tile,period_ns,1.111
-opu_tile,power_mw,5.8142
-opu_tile,setup_slack_ns,0.014878
+opu_tile,power_mw,4.68612
+opu_tile,setup_slack_ns,0.023269
 opu_tile,synth_cells,20577
-opu_tile,timed_endpoints,9586
-opu_tile,wire_length_um,89516.8
+opu_tile,timed_endpoints,9592
+opu_tile,wire_length_um,87313.6
 opu_top,bench_cycles,7147
 opu_top,bench_issue_rate_pct,100
 opu_top,bench_workload_end_ns,6044.4
