@@ -433,21 +433,33 @@ synchronizer (``opu_sync``) or is held data qualified by one. Every register
 group with an enable is gated by ``opu_clock_gate``, whose test enable is
 ``scan_en``.
 
-The ``clk`` port drives three root buffers at the inner corner. The first
-feeds the register tree of the top's logic, the second a trunk along the
-channels between the tile rows, with one tap buffer for each pair of tiles
-that face each other across a channel, and the third a small tree for the few
-registers that placement puts beside far tiles. After the trees are built,
-delay buffers at the branch points bring every sink to one arrival at SS. A
-tile pin counts with the tile's own insertion delay (the midpoint of its
-Liberty clock-tree paths), so the tiles' pins are clocked early by that delay
-and the skew across the hierarchy stays within 100 ps. Delay that a whole
-branch needs sits once at the branch's root, where CRPR removes its
-variation. The SRAM clock pins hang on the register tree one buffer above a
-leaf, about 20 ps ahead of the registers, since their inputs need 50 ps of
-hold; an SRAM whose nearest ungated register leaf lies more than 40 um away
-gets a buffer of its own at its clock pin on that net (run r16). The tile's
-own tree is balanced the same way.
+The ``clk`` port drives one root buffer at the inner corner. The root feeds a
+trunk to the two channels between the tile rows, which starts each of its
+three arms (west and east along the lower channel, west along the upper one)
+with a repeater of its own and repeats every 100 um along the channel's centre
+line; each tile pin joins the stretch of the trunk that passes it. The root
+also feeds one register root for the top's registers and clock gates within
+200 um of the port, below which the tree builder only clusters, and the few
+registers further out join the trunk beside their tiles under leaf buffers.
+Each SRAM clock pin has a buffer of its own on the register tree, two levels
+above its nearest ungated register leaf, so that it is clocked about 20 ps
+ahead of the registers, since its inputs need 50 ps of hold. After the tree is
+built, delay buffers ahead of tiles, gates, leaves and SRAMs, never ahead of a
+single register, bring every sink to one arrival at SS. A tile pin counts with
+the tile's own insertion delay (the midpoint of its Liberty clock-tree paths),
+so the tiles' pins are clocked early by that delay. Delay that a whole branch
+needs sits once at the branch's root, where CRPR removes its variation. Every
+clock cell of both levels is SLVT, so that the levels' clock paths scale alike
+from SS to FF.
+
+The tile's pin drives one root buffer, which feeds eight taps on the tile's
+long axis, one an eighth of its length apart. Each clock gate stands at the
+centroid of its registers and drives them itself (ICGx5 above 20 registers,
+ICGx2 below); the issue register's gate, whose 138 registers run along the
+south edge, is cloned into four gates of at most 40 registers. Each gate hangs
+on its nearest tap, and each tap's free registers on leaf buffers of at most
+24, so that every register is three cells below the root. Delay buffers ahead
+of gates and leaves then balance the registers (run r19).
 
 Two closing stages on the routed top finish the distribution (run r14).
 A leaf whose registers see more than 60 ps of slew at SS has its driver
@@ -457,7 +469,11 @@ which has one load. A register of ``clk`` whose arrival lies more than
 buffer ahead of it, shared by the registers of its leaf, so that the
 skew across the hierarchy stays within 100 ps after routing; in r14 that
 delayed 545 registers: 149 of the drain sequencer, 146 of the issue
-logic and 248 of the lanes, most of them lane 0's. The same stages repair slew, setup and hold on the extracted
+logic and 248 of the lanes, most of them lane 0's. The last stage gives a register
+whose clock pin sees more than 58 ps of slew at SS, and stands more than
+30 um from its leaf's driver, a buffer at its place on the driver's input
+net, shared with such registers of its leaf within 20 um (run r19). The
+same stages repair slew, setup and hold on the extracted
 wires, with the reset's hold check of shift mode added to the
 functional constraints that the flow repairs. A clock gate whose enable
 check misses its margin gets one delay buffer ahead of its clock pin if
@@ -595,7 +611,9 @@ requirement's figure of about 340,000. Since the tile views carry their
 derates and a 160 ps slew limit (run r17), the top's repairs add more
 buffers at the tile inputs: r18, built from an empty folder, holds
 29,617 placed cells, 7,569 above synthesis, and the whole unit
-16 x 21,581 + 29,617 = 374,913, 10.3% above. The outline is derived from the real tile: snapped to the site and row grid, a
+16 x 21,581 + 29,617 = 374,913, 10.3% above. With the clock trees of
+section 7 (run r19) the tile holds 20,378 and the top 29,348, and the
+unit 355,396, 4.5% above. The outline is derived from the real tile: snapped to the site and row grid, a
 quadrant is 3 x 117.18 + 36.0 = 387.5 um wide and 2 x 40.50 + 11.88 +
 2 x 5.94 = 104.8 um high.
 
@@ -667,13 +685,17 @@ Top (own)                               25,799 cells, setup -2.5 ps, hold
                                         +2.2 ps, 139.6 mW, signed off (r17);
                                         29,617 cells, setup +38.2 ps, hold
                                         +5.1 ps, 139.6 mW, built from an
-                                        empty folder, signed off (r18)
+                                        empty folder, signed off (r18);
+                                        29,348 cells with the trees of
+                                        section 7, flat setup +53.2 ps and
+                                        hold +3.3 ps at FF (r19)
 Whole unit                              365,559 cells, 15.4% SLVT (r09, r10)
 Skew across the hierarchy, SS           334.8 ps (r10), 116.7 ps (r13),
                                         87.2 ps (r14; 87.1 ps at FF), 87.6 ps
                                         (r16; 85.4 ps at FF), 97.4 ps (r17;
                                         81.1 ps at FF), 79.7 ps (r18;
-                                        81.7 ps at FF)
+                                        81.7 ps at FF), 93.0 ps (r19;
+                                        70.8 ps at FF)
 ======================================  ====================================
 
 10. RTL freeze
