@@ -20,3 +20,5 @@ r17,opu_top,aa10e14,final,29.0,0.0,2.2,0,0,162380,29011,"views carry the derates
 r18,opu_top,c2d4241,final,37.6,0.0,5.1,0,0,162380,29617,"trial from an empty build folder before the key and last-stage changes; equal to the reported build up to the tree and not from global route on; SIGNOFF PASS at both levels (lock not applicable outside the project folder); flat setup +18.4 ps, hold +17.4 SS / +5.1 FF, skew 79.6 SS / 81.7 FF"
 r18,opu_tile,f0f4d73,final,14.9,0.0,11.7,0,0,4745.8,21581,release 1.1: built from an empty folder with r11's figures; SIGNOFF PASS and the release run passed
 r18,opu_top,f0f4d73,final,38.2,0.0,5.1,0,0,162380,29617,"release 1.1: built from an empty folder with every stage keyed on its inputs; the last stage leaves port nets as routed; SIGNOFF PASS and the release run passed; flat setup +18.3 ps, hold +17.4 SS / +5.1 FF, skew 79.7 SS / 81.7 FF; IR 1.01/1.83%"
+r19,opu_tile,3d63838,final,23.3,0.0,9.2,0,0,4745.8,20378,"clock tree built from the floorplan: root at the pin, eight SLVT taps on the long axis, gates at their registers' centroid; registers 124 to 152 ps after the pin at SS (late), 374 hold buffers, 4.686 mW; SIGNOFF PASS, figures recorded"
+r19,opu_top,b2bab81,final,53.2,0.0,3.3,0,0,162380,29348,"trunk along the tile channels, one register root, SLVT clock cells; last stage buffers outlying clock pins; SIGNOFF PASS (figures recorded), not from an empty folder; flat setup +53.2 ps, hold +18.0 SS / +3.3 FF, skew 93.0 SS / 70.8 FF, mean insertion 396.9 ps at SS; 1,934 hold buffers; 121.75 mW"

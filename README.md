@@ -22,6 +22,21 @@ both levels included, and `signoff run --release` passed on both levels
 and +5.1 ps of hold at sign-off, and 81.7 ps of skew across the
 hierarchy against 100 ps. `signoff/pending` has no rows.
 
+Run r19 rebuilds the clock trees of both levels from the floorplan
+(record `runs/r19_clock_trees.rst`), with the RTL, testbench and limits
+unchanged. Its build, made in the working folder from r18's stages that
+it did not change, clocks the registers of both levels about 400 ps after
+the top's `clk` pin at SS instead of about 620 ps, and the tile's own
+insertion is 124 to 152 ps instead of 301 to 355 ps. Both levels are
+signed off on it, `SIGNOFF PASS opu_tile` (28 passed) and `SIGNOFF PASS
+opu_top` (29 passed, run with `--record` since its figures moved: setup
++53.2 ps, hold +3.3 ps, 121.75 mW), and every project check passed
+(flat setup +53.2 ps, hold +18.0 ps at SS and +3.3 ps at FF, skew 93.0 ps
+at SS and 70.8 ps at FF). Release 1.2 is not made: r19 misses three of
+the trees' targets (skew at SS, hold buffers and the top's hold margin),
+and no `make signoff` from an empty folder has run to its end on it;
+release 1.1 stays the released design.
+
 ## Targets and results
 
 The table gives each target of the specification against the figures of
@@ -50,6 +65,47 @@ something in `runs/`.
 | Coverage | 90% of lines and branches | top 99.8% of lines and 95% of branches, tile 100% and 93.75% | r18, f0f4d73 | met |
 | Scan shift, four-state reset | every chain, no unknown control output | pass on both final netlists: the tile's 4 chains of 572 and the top's 17 chains, and the four-state check | r18, f0f4d73 | met |
 
+## Clock trees (run r19)
+
+Run r19 replaces the stock tree builder's trees with structures built by
+query from the floorplan (`flow/opu_tile/cts.tcl`, `flow/opu_top/cts.tcl`,
+described in the specification's section on modes and clocks). In the
+tile, a root at the clock pin drives eight taps on the long axis, each
+clock gate drives its own registers from their centroid, and free
+registers hang on leaf buffers by their tap. In the top, a trunk runs from
+the port along the two tile channels, each tile pin joins the stretch
+that passes it, and the top's registers share one register root that
+carries their common delay. Every clock cell of both levels is SLVT. Each
+tree is judged at its tree stage from a latency table
+(`reports/cts_latency*.rpt`, written again on the routed level as
+`final_latency.rpt`). The table below gives the targets of this work
+against r18 and r19; insertion and skew are the flat check's, midway
+between early and late arrival, unless marked late.
+
+| Item | r18 | Target | r19 | State |
+|---|---|---|---|---|
+| Insertion at the registers of both levels from the top's `clk`, mean at SS | 634.4 ps | 520 ps or less | 396.9 ps | met |
+| Tile's own insertion, pin to registers, at SS | 301 to 355 ps (view) | 220 ps or less | 124.2 to 151.8 ps late on the routed tile | met |
+| Skew across the hierarchy, SS and FF | 79.7, 81.7 ps | 70 ps or less at both | 93.0, 70.8 ps | missed |
+| Hold buffers in the top, all stages | 2,130 cells named `hold*` (2,120 HB4xp67), 542 on input port nets | 1,200 or fewer | 1,934, 539 on input port nets | missed |
+| Setup slack at SS: tile, top, flat | +14.9, +38.2, +18.3 ps | no worse | +23.3, +53.2, +53.2 ps | met |
+| Hold slack, worse of SS and FF: tile, top | +11.7, +5.1 ps | +5 ps or more at both | +9.2, +3.3 ps | missed at the top |
+| Workload power at TT: top (with tiles and SRAMs), tile | 139.64, 5.81 mW | lower | 121.75, 4.69 mW | met |
+| Clock network's share of that power: top's own, tile | 3.07 of 139.64 mW, 1.78 of 5.81 mW | stated | 3.29 of 121.75 mW, 0.71 of 4.69 mW | stated |
+
+The SS skew comes from the top's register tree: one of the builder's
+nets below the register root spans 60 x 70 um round the SRAM columns
+and carries 52 fF of routed wire, so its far registers are clocked
+about 50 ps after the rest, 103 ps of spread where the tree stage's
+estimate gave 34 ps. Most hold buffers are added after routing (696 in
+the closing stage, at its 12 ps margin), on short paths between
+registers of the drain sequencer and the lanes and on SRAM write data,
+and 539 stand on input port nets, whose 0 ps minimum input delay counts
+from the mean arrival. Attempts that these figures call for are listed in
+the record's last section. The global-route difference between machines
+was traced to no host difference that could be tried here (record,
+section 6).
+
 ## Known weaknesses
 
 - Two top mutants survive (`tiles_released` stuck at 1, one tile's reset
@@ -67,19 +123,26 @@ something in `runs/`.
   design files run seed 1, which passes (run record
   `runs/mutants_tile.rst`, section 6).
 - The tiles' Liberty views hold scalar setup and hold values and one
-  clock-to-output table for the early and the late path. Each value
-  carries the derates and, for setup, the 160 ps slew limit; away from the
-  drain chain the views err on the safe side at setup and are optimistic
-  by 9.3 ps of hold at most. Between two tiles on the
-  chain they are optimistic by up to 40.0 ps of setup and 47.9 ps of hold
-  at SS and 30.2 ps of hold at FF, where those ports have 580.0, 121.2 and
-  43.3 ps of slack flat (r18), a difference not traced to its cause; the
-  flat check times those paths as built.
+  clock-to-output table for the early and the late path, written from the
+  max analysis. Each setup and hold value carries the derates and, for
+  setup, the 160 ps slew limit; away from the drain chain the views err
+  on the safe side at setup and are optimistic by 9.3 ps of hold at most
+  (r18). On the drain chain the launch arc makes them optimistic for hold
+  by up to 15.6 ps at SS on r19's build, and the tiles' views are written
+  at 20 ps of clock slew where the top delivers up to 47.7 ps (record
+  `runs/r19_clock_trees.rst`, section 5). `make compare-abstract` reads a
+  port's slack as the pin's property, which can carry another path's
+  reconvergence credit, so its chain-port figures (29.2 ps of setup, 19.5
+  and 14.8 ps of hold on r19) are not path slacks. The flat check times
+  those paths as built.
 - With equal inputs and thread counts, a build from empty on another
   machine matched this one up to the top's tree and differed from its
   global route on (setup -0.6 against -6.4 ps there); its last stage then
-  stopped (run record `runs/r18_build_from_empty.rst`, section 3). The
-  cause was not traced, so a build elsewhere may not close as r18 did.
+  stopped (run record `runs/r18_build_from_empty.rst`, section 3). Masking
+  FMA and AVX2 from glibc's math routines, a smaller CPU count and
+  another heap reuse all gave this machine's result, so the cause is not
+  found (record `runs/r19_clock_trees.rst`, section 6), and a build
+  elsewhere may not close as here.
 - The earlier stages put the input ports' hold buffers at the pins, packed
   beside the notch edge's 0.2 um pin pitch (542 of them in r18). The last
   stage leaves port nets as routed, so a miss on a port net after the
@@ -89,7 +152,8 @@ something in `runs/`.
   database; after `DRT-0206` it was started on a trial and stopped by hand
   before its route ended. Neither stop occurred in r18.
 - The top's hold margin is small: +5.1 ps at sign-off and +5.1 ps flat at
-  FF (r18). Setup has +38.2 ps at sign-off and +18.3 ps flat at SS.
+  FF (r18), and +3.3 ps flat at FF on r19. Setup has +38.2 ps at sign-off
+  and +18.3 ps flat at SS (r18), +53.2 ps flat on r19.
 - The tile keeps a shared tie cell for its constant inputs (it is signed
   off with it); only the top gives each load its own.
 - The last stage's copy of a clock gate's enable logic is a local repair
@@ -113,7 +177,12 @@ something in `runs/`.
   measures the result.
 - The top holds 29,617 placed cells, 2,120 of them hold buffers (r17:
   1,901); the unit holds 374,913, 10.3% over the requirement's figure of
-  about 340,000.
+  about 340,000. On r19 the top holds 29,348 with 1,934 hold buffers, and
+  the unit 355,396, 4.5% over.
+- On r19 the top's register tree spreads its registers over 103 ps at SS
+  (late) after routing, against 34 ps at its tree stage, and the tree
+  builder adds 364 dummy loads to the top's trees (record
+  `runs/r19_clock_trees.rst`, section 7).
 
 ## Use
 
