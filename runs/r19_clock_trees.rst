@@ -422,7 +422,29 @@ stores each pin's access points varies (6 to 24 instances); its DEF, its
 route guides and its reports are equal. Whether that order can move the
 detailed router was not tested.
 
-7. Open items and what was not run
+7. Trials on r19's top after its sign-off
+=========================================
+
+Two changes of the top's tree script were tried in scratch folders on
+r19's placed database, through the tree stage and global route (with the
+latency table written at the end of global route, on its parasitics);
+neither is committed. r19's own tree stage was taken through the same
+global route as the reference::
+
+    global route      top registers, SS late      spread SS / FF     hold buffers  setup
+    r19               419.6 to 488.1 ps           75.8 / 73.5 ps     1,037         +14.1 ps
+    no dummy loads    425.3 to 508.1 ps           96.3 / 74.6 ps       991          +2.6 ps
+
+At global route r19's register spread is already 75.8 ps (34 ps at the
+tree stage, 103 ps routed), so the global route's table, not the tree
+stage's, shows what routing will give. Without the builder's dummy loads
+(``-dont_use_dummy_load``) its trees came out less even: the balancing
+needed 499 delay buffers instead of 454, and the spread grew. With the
+register root's region cut from 200 to 120 um, 42 gates joined the
+trunk, the latest sink came at 646 ps and balancing needed 1,195 delay
+buffers at the tree stage, so that trial was stopped there.
+
+8. Open items and what was not run
 ==================================
 
 - Not a release: no ``make signoff`` from an empty folder was run to its
@@ -434,18 +456,20 @@ detailed router was not tested.
   stage changed after that.
 - Missed targets, first attempt each: skew across the hierarchy at SS
   (93.0 ps against 70), hold buffers in the top (1,934 against 1,200) and
-  the top's hold margin (+3.3 ps against +5 ps, at FF). The next attempts that the figures
-  call for: keep the top's register tree off long nets round the SRAM
-  columns (a smaller region for the register root, so that lanes and the
-  drain sequencer's far registers join the trunk beside their tiles, or
-  clustering bounded by the macros); judge the routed spread against the
-  tree stage's; trace the closing stage's 696 hold buffers to the skew
-  that they repair, and clock the registers that capture the input
-  ports early where their setup allows, against the 539 on port nets.
+  the top's hold margin (+3.3 ps against +5 ps, at FF). The next attempts
+  that the figures call for: keep the top's register tree off long nets
+  round the SRAM columns (a smaller register-root region, tried in
+  section 7, put too many gates on the trunk; clustering bounded by the
+  macros, or one register root for each side of the SRAM columns, is
+  left); judge each tree by the global route's latency table, which
+  shows most of the routed spread; trace the closing stage's 696 hold
+  buffers to the skew that they repair, and clock the registers that
+  capture the input ports early where their setup allows, against the
+  539 on port nets.
 - The builder still adds 364 dummy loads (``clkload*``, CKINVDC) to the
-  top's trees, which draw clock power and balance nothing that the delay
-  buffers do not; ``clock_tree_synthesis -dont_use_dummy_load`` was not
-  tried.
+  top's trees, which draw clock power; without them (section 7) its
+  trees came out less even, so they stay until the register tree is
+  rebuilt.
 - The trunk delivers 47.7 ps of slew at some tile clock pins at SS
   (stretches of 100 um), where the tile's views are written at 20 ps.
 - ``make compare-abstract`` reads a port's slack as the pin's property,
@@ -459,3 +483,6 @@ detailed router was not tested.
 - The top's register tree, SRAM buffers, far leaves and the last stage's
   outlier buffers are judged only through the latency tables, the flat
   check and sign-off; no separate check of the tree's structure exists.
+- The tree stage writes its first latency table before ``report_stage``
+  makes the reports folder, so the stage run alone in a fresh folder
+  stops there; in the flow the earlier stages have made it.

@@ -182,7 +182,7 @@ section 6).
 - On r19 the top's register tree spreads its registers over 103 ps at SS
   (late) after routing, against 34 ps at its tree stage, and the tree
   builder adds 364 dummy loads to the top's trees (record
-  `runs/r19_clock_trees.rst`, section 7).
+  `runs/r19_clock_trees.rst`, section 8).
 
 ## Use
 
