@@ -469,11 +469,15 @@ which has one load. A register of ``clk`` whose arrival lies more than
 buffer ahead of it, shared by the registers of its leaf, so that the
 skew across the hierarchy stays within 100 ps after routing; in r14 that
 delayed 545 registers: 149 of the drain sequencer, 146 of the issue
-logic and 248 of the lanes, most of them lane 0's. The last stage gives a register
-whose clock pin sees more than 58 ps of slew at SS, and stands more than
-30 um from its leaf's driver, a buffer at its place on the driver's input
-net, shared with such registers of its leaf within 20 um (run r19). The
-same stages repair slew, setup and hold on the extracted
+logic and 248 of the lanes, most of them lane 0's. After that step, the
+closing stage gives a register whose clock pin sees more than 58 ps of
+slew at SS, and stands more than 30 um from its leaf's driver, a buffer at
+its place on the driver's input net, shared with such registers of its
+leaf within 20 um, so that the last stage times the buffer on routed
+wires (run r20; in release 1.2 the last stage places these buffers itself,
+as in run r19). The last stage repairs hold to +8 ps where no setup slack
+falls below 30 ps (run r20; in release 1.2, only once hold misses, to
++5 ps). The same stages repair slew, setup and hold on the extracted
 wires, with the reset's hold check of shift mode added to the
 functional constraints that the flow repairs. A clock gate whose enable
 check misses its margin gets one delay buffer ahead of its clock pin if

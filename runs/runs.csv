@@ -22,3 +22,12 @@ r18,opu_tile,f0f4d73,final,14.9,0.0,11.7,0,0,4745.8,21581,release 1.1: built fro
 r18,opu_top,f0f4d73,final,38.2,0.0,5.1,0,0,162380,29617,"release 1.1: built from an empty folder with every stage keyed on its inputs; the last stage leaves port nets as routed; SIGNOFF PASS and the release run passed; flat setup +18.3 ps, hold +17.4 SS / +5.1 FF, skew 79.7 SS / 81.7 FF; IR 1.01/1.83%"
 r19,opu_tile,3d63838,final,23.3,0.0,9.2,0,0,4745.8,20378,"clock tree built from the floorplan: root at the pin, eight SLVT taps on the long axis, gates at their registers' centroid; registers 124 to 152 ps after the pin at SS (late), 374 hold buffers, 4.686 mW; SIGNOFF PASS, figures recorded"
 r19,opu_top,b2bab81,final,53.2,0.0,3.3,0,0,162380,29348,"trunk along the tile channels, one register root, SLVT clock cells; last stage buffers outlying clock pins; SIGNOFF PASS (figures recorded), not from an empty folder; flat setup +53.2 ps, hold +18.0 SS / +3.3 FF, skew 93.0 SS / 70.8 FF, mean insertion 396.9 ps at SS; 1,934 hold buffers; 121.75 mW"
+r20,opu_top,51a6bce,global_route,-16.8,-16.8,,0,,113415.6,28065,"trial A in a scratch folder on r19's placement (script not committed): the near registers in regions that no SRAM column crosses, each with its own root; global route's latency table: register spread 71.6 ps SS and 85.1 ps FF, 810 hold buffers; not routed"
+r20,opu_top,51a6bce,global_route,-2.9,-2.9,,0,,113415.6,28143,"trial B (script not committed): regions, and the gates that capture input ports clocked 40 ps early, their straight copies 55 and 70 ps; spread 122.1 ps SS and 110.0 ps FF, 866 hold buffers, 534 on port nets; not routed"
+r20,opu_top,51a6bce,global_route,14.5,0.0,,0,,113415.6,28302,"trial C (script not committed): regions, balanced once more on a global route of the tree stage; spread 68.1 ps SS and 77.8 ps FF, 900 hold buffers; not routed"
+r20,opu_top,51a6bce,global_route,10.9,0.0,,0,,113415.6,28565,"trial D (script not committed): r19's tree balanced once more on a global route of the tree stage; spread 105.3 ps SS and 93.7 ps FF, 1,182 hold buffers; not routed"
+r20,opu_top,89a7176,touch,14.0,0.0,3.3,,0,162380,,"working folder on r19's closing stage: last stage repairs hold to +8 ps; 12 hold buffers, one of 110 ps on a lane path (setup +53.2 to +14.0 ps); the worst hold, a scan hop delayed by the stage's outlier clock buffer, stays at +3.3 ps; reverted in 57a1393; cell count not kept"
+r20,opu_top,7d938e5,touch,44.8,0.0,9.8,,0,162380,,"working folder: outlier clock buffers moved ahead of the closing stage's route and skew step, last stage repairs hold to +8 ps with a 30 ps setup floor; the skew step delayed ten registers that looked early, register spread 137.6 ps SS (late); not built further; cell count not kept"
+r20,opu_top,dfa6828,touch,56.7,0.0,9.1,,0,162380,29361,"working folder: outlier clock buffers after the closing stage's skew step; register spread 98.9 ps SS and 66.8 ps FF (latency table), flat check hold +18.3 ps SS and +6.3 ps FF, skew 85.5 ps SS and 73.0 ps FF; not built from empty, not signed off"
+r20,opu_tile,51a6bce,final,23.3,0.0,9.2,0,0,4745.8,20378,"release 1.2: built from an empty folder (make signoff started again twice in the same folder after stops by hand); equal to r19's files; SIGNOFF PASS (28) and the release run passed"
+r20,opu_top,51a6bce,final,53.2,0.0,3.3,0,0,162380,29348,"release 1.2: r19's trees built from an empty folder; equal to r19's working folder up to global route byte for byte and at the last stage in its figures; SIGNOFF PASS (30) and the release run passed; flat setup +53.2 ps, hold +18.0 SS / +3.3 FF, skew 93.0 SS / 70.8 FF, mean insertion 396.9 ps"

@@ -10,37 +10,34 @@ with eight 128x64 SRAMs, a read-out port to the core's load-store path and an
 APB slave on its own clock. The specification, the interface and the
 integration datasheet are in `doc/`.
 
-![Routed top, run r18](runs/img/r18_opu_top_routed_small.png)
+![Routed top of release 1.2, run r19's layout](runs/img/r19_opu_top_routed.png)
 
 ## Status
 
-Release 1.1 (commit f0f4d73) is signed off at both levels by run r18,
+Release 1.2 (commit 51a6bce) is signed off at both levels by run r20,
 built from an empty folder: `make signoff` ended with `SIGNOFF PASS` for
-the tile and the top and every project check passing, the flat timing of
-both levels included, and `signoff run --release` passed on both levels
-(record `runs/r18_build_from_empty.rst`). The top has +38.2 ps of setup
-and +5.1 ps of hold at sign-off, and 81.7 ps of skew across the
-hierarchy against 100 ps. `signoff/pending` has no rows.
+the tile and the top and every project check passing, and `signoff run
+--release` passed on both levels (record `runs/r20_release_1_2.rst`). It
+carries the clock trees of run r19 (record `runs/r19_clock_trees.rst`),
+built from the floorplan with the RTL, testbench and limits unchanged:
+the registers of both levels are clocked 396.9 ps after the top's `clk`
+pin at SS on average, against 634.4 ps in release 1.1, and the tile's own
+insertion is 124 to 152 ps. The top has +53.2 ps of setup and +3.3 ps of
+hold at sign-off, and 93.0 ps of skew across the hierarchy at SS against
+the limit of 100 ps. `signoff/pending` has no rows.
 
-Run r19 rebuilds the clock trees of both levels from the floorplan
-(record `runs/r19_clock_trees.rst`), with the RTL, testbench and limits
-unchanged. Its build, made in the working folder from r18's stages that
-it did not change, clocks the registers of both levels about 400 ps after
-the top's `clk` pin at SS instead of about 620 ps, and the tile's own
-insertion is 124 to 152 ps instead of 301 to 355 ps. Both levels are
-signed off on it, `SIGNOFF PASS opu_tile` (28 passed) and `SIGNOFF PASS
-opu_top` (29 passed, run with `--record` since its figures moved: setup
-+53.2 ps, hold +3.3 ps, 121.75 mW), and every project check passed
-(flat setup +53.2 ps, hold +18.0 ps at SS and +3.3 ps at FF, skew 93.0 ps
-at SS and 70.8 ps at FF). Release 1.2 is not made: r19 misses three of
-the trees' targets (skew at SS, hold buffers and the top's hold margin),
-and no `make signoff` from an empty folder has run to its end on it;
-release 1.1 stays the released design.
+Three targets of the clock-tree work are missed in release 1.2, each
+after three attempts: skew across the hierarchy at SS (93.0 ps against
+70 ps), the top's hold buffers (1,934 against 1,200) and the top's hold
+margin (+3.3 ps against +5 ps). A fourth attempt on the hold margin,
+made after the release build had started, meets it in the working folder
+(commit dfa6828: hold +9.1 ps at the last stage, +6.3 ps flat at FF) and
+is not released; see "Clock trees" below.
 
 ## Targets and results
 
 The table gives each target of the specification against the figures of
-run r18, built from an empty folder at commit f0f4d73. Timing is at SS
+run r20, release 1.2, built from an empty folder at commit 51a6bce. Timing is at SS
 with 5% OCV and extracted parasitics, as `signoff` times it; the SRAMs
 have only a typical view, so paths through them are estimates. Every run
 is listed in `runs/runs.csv`, with a record of each run that decided
@@ -48,63 +45,91 @@ something in `runs/`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, tile | 1.111 ns | setup +14.9 ps, hold +11.7 ps | r18 (r11's figures), f0f4d73 | met |
-| Core clock, top | 1.111 ns | setup +38.2 ps at SS, hold +5.1 ps, the worse of SS and FF, both modes | r18, f0f4d73 | met |
-| APB clock | 4.0 ns | met at the top (flat skew 20.7 ps at SS) | r18, f0f4d73 | met |
-| Skew across the hierarchy | 100 ps | 79.7 ps at SS, 81.7 ps at FF (flat timing, project check) | r18, f0f4d73 | met |
-| Flat timing of both levels | no miss; every leaf pin within its slew and capacitance limits | setup +18.3 ps and hold +17.4 ps at SS, hold +5.1 ps at FF, no leaf pin over a limit (project check) | r18, f0f4d73 | met |
+| Core clock, tile | 1.111 ns | setup +23.3 ps, hold +9.2 ps | r20, 51a6bce | met |
+| Core clock, top | 1.111 ns | setup +53.2 ps at SS, hold +3.3 ps, the worse of SS and FF, both modes | r20, 51a6bce | met |
+| APB clock | 4.0 ns | met at the top (flat skew 27.9 ps at SS) | r20, 51a6bce | met |
+| Skew across the hierarchy | 100 ps | 93.0 ps at SS, 70.8 ps at FF (flat timing, project check) | r20, 51a6bce | met |
+| Flat timing of both levels | no miss; every leaf pin within its slew and capacitance limits | setup +53.2 ps and hold +18.0 ps at SS, hold +3.3 ps at FF, no leaf pin over a limit (project check) | r20, 51a6bce | met |
 | Issue rate, 128-step intervals | at least 97% | 100% | bench `workload` | met |
-| Whole unit | about 340,000 placed cells | 374,913 (16 x 21,581 + 29,617) | r18, f0f4d73 | 10.3% over |
-| Tile utilization and shape | 60%, about 3:1 | 63.9%, 117.18 x 40.50 um (2.89:1) | r18, f0f4d73 | met |
-| Outline | tile 4,975 um2, top 163,000 um2 | 4,745.8 um2, 162,379.7 um2 | r18, f0f4d73 | met |
-| Channels between tiles | 12 um or less | 7.24 to 7.67 um (x), 11.88 to 11.90 um (y) | r18, f0f4d73 | met |
-| SLVT share | 28% or less | tile 15.7%, top 9.0%, unit 15.2% (project check) | r18, f0f4d73 | met |
-| Static IR drop | 1% tile, 2% top | tile within 1% (sign-off `ir`); top VDD 1.01% and VSS 1.83% with workload power (project check) | r18, f0f4d73 | met |
-| Clock pin slew | 60 ps at TT | within at both levels (sign-off `clocks`) | r18, f0f4d73 | met |
-| DRC, LVS (traced), routing | clean | clean at both levels | r18, f0f4d73 | met |
-| Coverage | 90% of lines and branches | top 99.8% of lines and 95% of branches, tile 100% and 93.75% | r18, f0f4d73 | met |
+| Whole unit | about 340,000 placed cells | 355,396 (16 x 20,378 + 29,348) | r20, 51a6bce | 4.5% over |
+| Tile utilization and shape | 60%, about 3:1 | 60.5%, 117.18 x 40.50 um (2.89:1) | r20, 51a6bce | met |
+| Outline | tile 4,975 um2, top 163,000 um2 | 4,745.8 um2, 162,379.7 um2 | r20, 51a6bce | met |
+| Channels between tiles | 12 um or less | 7.24 to 7.67 um (x), 11.88 to 11.90 um (y) | r20, 51a6bce | met |
+| SLVT share | 28% or less | tile 17.1%, top 12.9%, unit 16.7% (project check) | r20, 51a6bce | met |
+| Static IR drop | 1% tile, 2% top | tile within 1% (sign-off `ir`); top VDD 1.01% and VSS 1.84% with workload power (project check) | r20, 51a6bce | met |
+| Clock pin slew | 60 ps at TT | within at both levels (sign-off `clocks`) | r20, 51a6bce | met |
+| DRC, LVS (traced), routing | clean | clean at both levels | r20, 51a6bce | met |
+| Coverage | 90% of lines and branches | top 99.8% of lines and 95% of branches, tile 100% and 93.75% | r20, 51a6bce | met |
 | Scan shift, four-state reset | every chain, no unknown control output | pass on both final netlists: the tile's 4 chains of 572 and the top's 17 chains, and the four-state check | r18, f0f4d73 | met |
 
-## Clock trees (run r19)
+## Clock trees (runs r19 and r20)
 
-Run r19 replaces the stock tree builder's trees with structures built by
+Run r19 replaced the stock tree builder's trees with structures built by
 query from the floorplan (`flow/opu_tile/cts.tcl`, `flow/opu_top/cts.tcl`,
-described in the specification's section on modes and clocks). In the
-tile, a root at the clock pin drives eight taps on the long axis, each
-clock gate drives its own registers from their centroid, and free
-registers hang on leaf buffers by their tap. In the top, a trunk runs from
-the port along the two tile channels, each tile pin joins the stretch
-that passes it, and the top's registers share one register root that
-carries their common delay. Every clock cell of both levels is SLVT. Each
-tree is judged at its tree stage from a latency table
-(`reports/cts_latency*.rpt`, written again on the routed level as
-`final_latency.rpt`). The table below gives the targets of this work
-against r18 and r19; insertion and skew are the flat check's, midway
-between early and late arrival, unless marked late.
+described in the specification's section on modes and clocks), and
+release 1.2 carries them. In the tile, a root at the clock pin drives
+eight taps on the long axis, each clock gate drives its own registers
+from their centroid, and free registers hang on leaf buffers by their
+tap. In the top, a trunk runs from the port along the two tile channels,
+each tile pin joins the stretch that passes it, and the top's registers
+share one register root that carries their common delay. Every clock
+cell of both levels is SLVT. Each tree is judged at its tree stage from a
+latency table (`reports/cts_latency*.rpt`, written again on the routed
+level as `final_latency.rpt`). The table below gives the targets of this
+work against release 1.1 (r18) and release 1.2 (built from empty in run
+r20, whose figures equal r19's); insertion and skew are the flat
+check's, midway between early and late arrival, unless marked late.
 
-| Item | r18 | Target | r19 | State |
+| Item | Release 1.1 | Target | Release 1.2 | State |
 |---|---|---|---|---|
 | Insertion at the registers of both levels from the top's `clk`, mean at SS | 634.4 ps | 520 ps or less | 396.9 ps | met |
 | Tile's own insertion, pin to registers, at SS | 301 to 355 ps (view) | 220 ps or less | 124.2 to 151.8 ps late on the routed tile | met |
-| Skew across the hierarchy, SS and FF | 79.7, 81.7 ps | 70 ps or less at both | 93.0, 70.8 ps | missed |
-| Hold buffers in the top, all stages | 2,130 cells named `hold*` (2,120 HB4xp67), 542 on input port nets | 1,200 or fewer | 1,934, 539 on input port nets | missed |
+| Skew across the hierarchy, SS and FF | 79.7, 81.7 ps | 70 ps or less at both | 93.0, 70.8 ps | missed after three attempts |
+| Hold buffers in the top, all stages | 2,130 cells named `hold*` (2,120 HB4xp67), 542 on input port nets | 1,200 or fewer | 1,934, 539 on input port nets | missed after three attempts |
 | Setup slack at SS: tile, top, flat | +14.9, +38.2, +18.3 ps | no worse | +23.3, +53.2, +53.2 ps | met |
-| Hold slack, worse of SS and FF: tile, top | +11.7, +5.1 ps | +5 ps or more at both | +9.2, +3.3 ps | missed at the top |
+| Hold slack, worse of SS and FF: tile, top | +11.7, +5.1 ps | +5 ps or more at both | +9.2, +3.3 ps | missed at the top after three attempts |
 | Workload power at TT: top (with tiles and SRAMs), tile | 139.64, 5.81 mW | lower | 121.75, 4.69 mW | met |
 | Clock network's share of that power: top's own, tile | 3.07 of 139.64 mW, 1.78 of 5.81 mW | stated | 3.29 of 121.75 mW, 0.71 of 4.69 mW | stated |
 
-The SS skew comes from the top's register tree: one of the builder's
-nets below the register root spans 60 x 70 um round the SRAM columns
-and carries 52 fF of routed wire, so its far registers are clocked
-about 50 ps after the rest, 103 ps of spread where the tree stage's
-estimate gave 34 ps. Most hold buffers are added after routing (696 in
-the closing stage, at its 12 ps margin), on short paths between
-registers of the drain sequencer and the lanes and on SRAM write data,
-and 539 stand on input port nets, whose 0 ps minimum input delay counts
-from the mean arrival. Attempts that these figures call for are listed in
-the record's last section. The global-route difference between machines
-was traced to no host difference that could be tried here (record,
-section 6).
+The attempts on the three missed targets (records `runs/r19_clock_trees.rst`
+and `runs/r20_release_1_2.rst`):
+
+- Skew at SS. (1) r19's tree: 93.0 ps, set by the top's register tree,
+  one of whose nets spans 60 x 70 um round the SRAM columns with 52 fF of
+  routed wire. (2) The top's near registers split into regions that no
+  SRAM column crosses, each with its own root: 71.6 ps at SS and 85.1 ps
+  at FF at global route (r19's tree: 75.8 and 73.5 ps there). (3) Those
+  regions balanced once more on a global route of the tree stage: 68.1
+  and 77.8 ps at global route. Neither trial met the latency table, so
+  neither was routed. What limits it: the far tiles are reached over
+  100 um stretches of trunk, whose wire delay changes little from SS to
+  FF, and the near ones through delay buffers, whose delay falls by about
+  half, so balancing at SS leaves FF apart; and the placement estimate
+  misses the router's detours, so a tree balanced on it spreads once
+  routed.
+- Hold buffers. (1) r19's tree: 1,934, of which 539 stand on input port
+  nets (about one a bit of `op_a`, `op_b` and `op_scale`, whose minimum
+  input delay of 0 ps counts from the registers' mean arrival) and 696
+  were added by the closing stage after the ECO stage's full route. (2)
+  The gates that capture input ports clocked 40 ps early, and the gates
+  of their straight copies earlier still: the port nets kept 534 at
+  global route and the spread rose to 122 ps. (3) The regions of the
+  skew attempts: 810 at global route against r19's 1,037, with the
+  closing stage's additions still ahead, so not routed.
+- The top's hold margin. (1) r19: +3.3 ps at FF, on a scan hop from
+  `issue_b[93]` to `drain_group[11]`. (2) The last stage repairing hold
+  to +8 ps: +3.3 ps again, and setup fell to +14.0 ps. (3) The buffers
+  for outlying clock pins moved ahead of the closing stage's route, and
+  the last stage repairing to +8 ps with a 30 ps setup floor: hold
+  +9.8 ps and setup +44.8 ps, but the closing stage's skew step then
+  delayed ten registers that looked early, and the register spread rose
+  to 137.6 ps. A fourth attempt, made after those three, places the
+  buffers after the skew step (commit dfa6828): in the working folder, on
+  r19's stages, the last stage ended at setup +56.7 ps and hold +9.1 ps,
+  and the flat check gave hold +18.3 ps at SS and +6.3 ps at FF and skew
+  85.5 ps at SS and 73.0 ps at FF. It meets the hold target there, but it
+  was not built from an empty folder or signed off, and it is not part of
+  release 1.2.
 
 ## Known weaknesses
 
@@ -151,9 +176,11 @@ section 6).
   in a new session. After `DRT-1231` this was seen to finish on r16's
   database; after `DRT-0206` it was started on a trial and stopped by hand
   before its route ended. Neither stop occurred in r18.
-- The top's hold margin is small: +5.1 ps at sign-off and +5.1 ps flat at
-  FF (r18), and +3.3 ps flat at FF on r19. Setup has +38.2 ps at sign-off
-  and +18.3 ps flat at SS (r18), +53.2 ps flat on r19.
+- The top's hold margin is small: +3.3 ps at sign-off and flat at FF in
+  release 1.2 (r18: +5.1 ps), on a scan hop into a drain-sequencer
+  register whose clock the last stage's outlier buffer delays after the
+  stage's hold repair (record `runs/r20_release_1_2.rst`, section 3).
+  Setup has +53.2 ps at sign-off and flat at SS.
 - The tile keeps a shared tie cell for its constant inputs (it is signed
   off with it); only the top gives each load its own.
 - The last stage's copy of a clock gate's enable logic is a local repair
@@ -175,14 +202,16 @@ section 6).
   early one at FF, ratios read on the routed r13 top. Each estimate errs
   low, so a register is delayed rather than missed; the flat check
   measures the result.
-- The top holds 29,617 placed cells, 2,120 of them hold buffers (r17:
-  1,901); the unit holds 374,913, 10.3% over the requirement's figure of
-  about 340,000. On r19 the top holds 29,348 with 1,934 hold buffers, and
-  the unit 355,396, 4.5% over.
-- On r19 the top's register tree spreads its registers over 103 ps at SS
-  (late) after routing, against 34 ps at its tree stage, and the tree
-  builder adds 364 dummy loads to the top's trees (record
-  `runs/r19_clock_trees.rst`, section 8).
+- In release 1.2 the top holds 29,348 placed cells, 1,934 of them hold
+  buffers (539 on input port nets), and the unit 355,396, 4.5% over the
+  requirement's figure of about 340,000 (release 1.1: 29,617 with 2,130,
+  and 374,913).
+- In release 1.2 the top's register tree spreads its registers over
+  103 ps at SS (late) after routing, against 34 ps at its tree stage, and
+  the tree builder adds 364 dummy loads to the top's trees (record
+  `runs/r19_clock_trees.rst`, section 8). The trials of run r20 found the
+  global route's latency table close to the routed one, but the flow
+  writes that table only in those trials' scratch folders.
 
 ## Use
 
@@ -230,6 +259,25 @@ build carried through several commits gives what a build from an empty
 folder gives.
 
 ## Releases
+
+### Release 1.2
+
+Release 1.2 is commit 51a6bce, signed off in run r20 (record
+`runs/r20_release_1_2.rst`, section 4): the clock trees of run r19 on
+release 1.1's RTL, testbench and limits. In a clone whose build folder
+started empty, `make signoff` was started at 51a6bce; it was stopped
+twice by hand while other runs shared the machine (once in the top's
+detailed route, once in its ECO stage) and started again in the same
+folder, where each stage whose output was missing was redone from its
+inputs and none else. It ended `11 passed, 0 failed`, and `signoff run
+--release` passed on both levels:
+
+    SIGNOFF PASS opu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS opu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+`make handoff` and `make handoff-readback` passed in both modes (func and
+shift). Open at the release: no row in `signoff/pending`; the three
+missed targets of the clock-tree work and the known weaknesses above.
 
 ### Release 1.1
 
