@@ -18,13 +18,21 @@ include tb/sim_checks.mk
 # Model and vectors
 # ======================================================================
 
-.PHONY: model-test vectors
+.PHONY: model-test vectors regress
 
 model-test:
 	$(PYTHON) -m pytest -q model
 
 vectors:
 	$(PYTHON) tests/cases/gen_vectors.py
+
+# Every testbench run on the RTL at seeds 1 to 10, Verilator as sign-off
+# builds the bench
+REGRESS_SEEDS ?= 1-10
+REGRESS_JOBS  ?= 8
+
+regress:
+	$(PYTHON) scripts/regress.py --work build/regress --seeds $(REGRESS_SEEDS) --jobs $(REGRESS_JOBS)
 
 # ======================================================================
 # Sign-off groups used while working
@@ -161,7 +169,7 @@ handoff-readback-selftest:
 # and the target fails if any step failed.
 
 PROJECT_CHECKS := check-targets check-ir check-flat-timing compare-abstract \
-                  check-scan-tile check-scan-top check-xprop
+                  check-scan-tile check-scan-top check-xprop regress
 FINAL_DATABASES := SIM_TILE_DB=build/flow/opu_tile/final.odb \
                    SIM_TOP_DB=build/flow/opu_top/final.odb
 SIGNOFF_STEPS  := opu_tile-views signoff-tile opu_top-views signoff-top \
@@ -209,7 +217,7 @@ check-records:
 # Continuous integration
 # ======================================================================
 
-CI_STEPS := model-test check-records function-top function-tile mutants-top coverage-top coverage-tile \
+CI_STEPS := model-test check-records regress function-top function-tile mutants-top coverage-top coverage-tile \
             opu_tile-place early-tile opu_tile-check check-scan-tile \
             opu_top-synth early-top
 
@@ -238,6 +246,7 @@ ci:
 help:
 	@echo "make ci                 checks run on every landing"
 	@echo "make model-test         reference model unit tests"
+	@echo "make regress            every bench run on the RTL at seeds 1 to 10"
 	@echo "make function-top       lock, design and bench checks of the top"
 	@echo "make opu_tile-place     tile through detailed placement"
 	@echo "make opu_top-place      top through detailed placement"
