@@ -250,7 +250,36 @@ was not built from an empty folder, and neither level was signed off on
 it, since the tile's GDS had been made again in that folder and would
 have needed its own sign-off first. It is not part of release 1.2.
 
-6. Open items and what was not run
+6. A build of release 1.2 on a second machine
+=============================================
+
+Release 1.2 was also built from an empty folder on a second host (AMD
+EPYC, 15 CPUs, glibc 2.41), in a fresh clone at 51a6bce with
+``make signoff`` at the flow's 8 threads. Its files are not at hand
+here, so its figures below are those that its reports gave. The table
+sets them beside this record's.
+
+=================================  ============================  ============
+Figure                             This record                   Second machine
+=================================  ============================  ============
+Tile sign-off: setup, hold, power  +23.3 ps, +9.2 ps, 4.6861 mW  the same, SIGNOFF PASS (28)
+Top global route: setup, cells     +14.1 ps (r19, section 7)     +14.1 ps, 28,300
+Top global route latency table     not written by the flow       spread 59.3 ps SS and 64.3 ps FF, 814 hold buffers (532 on input port nets)
+Top closing stage                  setup -26.0, hold -6.6 ps     the same, 9 endpoints
+Top last stage                     setup +53.2, hold +3.3 ps     the same stop at ``u_readout.section[184]``, 22 more nets removed, setup +53.2, hold +3.3 ps
+``make signoff``                   11 passed, 0 failed           11 passed, 0 failed in 168 minutes, SIGNOFF PASS opu_top (30), 121.75 mW, flat setup +53.2, hold +18.0 SS and +3.3 FF, skew 93.0 SS and 70.8 FF, IR VDD 1.01% and VSS 1.84%
+``signoff run --release``          passed on both levels         SIGNOFF PASS opu_tile (28), SIGNOFF PASS opu_top (30), each level in its own folder
+=================================  ============================  ============
+
+Release 1.2 therefore rebuilt as recorded on a second machine. The
+difference between machines that the record of run r18 found (section 3
+there: a build from empty of c2d4241 on another machine matched up to
+the top's tree and differed from its global route on) was not seen at
+51a6bce. Its cause stays untraced: no stage log of the c2d4241 build on
+the other machine is at hand, and nothing in this run explains why the
+two commits behave differently.
+
+7. Open items and what was not run
 ==================================
 
 - Release 1.2 misses three of the clock-tree targets, each after three

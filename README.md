@@ -143,10 +143,6 @@ and `runs/r20_release_1_2.rst`):
   `runs/mutants_r11.rst` and `runs/mutants_tile.rst`). No test therefore
   tells apart whether the MAC cells' clock gates open during reset, which
   design review finding R3 asks for.
-- The bench's `core_reset` run fails its own end guard at seeds 2, 4 and 5
-  ("only 768 of 2048 stored values were known at the final read-out"); the
-  design files run seed 1, which passes (run record
-  `runs/mutants_tile.rst`, section 6).
 - The tiles' Liberty views hold scalar setup and hold values and one
   clock-to-output table for the early and the late path, written from the
   max analysis. Each setup and hold value carries the derates and, for
@@ -160,14 +156,16 @@ and `runs/r20_release_1_2.rst`):
   reconvergence credit, so its chain-port figures (29.2 ps of setup, 19.5
   and 14.8 ps of hold on r19) are not path slacks. The flat check times
   those paths as built.
-- With equal inputs and thread counts, a build from empty on another
-  machine matched this one up to the top's tree and differed from its
-  global route on (setup -0.6 against -6.4 ps there); its last stage then
-  stopped (run record `runs/r18_build_from_empty.rst`, section 3). Masking
-  FMA and AVX2 from glibc's math routines, a smaller CPU count and
-  another heap reuse all gave this machine's result, so the cause is not
-  found (record `runs/r19_clock_trees.rst`, section 6), and a build
-  elsewhere may not close as here.
+- With equal inputs and thread counts, a build from empty of c2d4241 on
+  another machine matched this one up to the top's tree and differed from
+  its global route on (setup -0.6 against -6.4 ps there); its last stage
+  then stopped (record of run r18, section 3). Masking FMA and AVX2 from
+  glibc's math routines, a smaller CPU count and another heap reuse all
+  gave this machine's result (record of run r19, section 6). A build from
+  empty of release 1.2 (51a6bce) on a second machine gave every figure of
+  run r20, up to both sign-offs and the release runs (record of run r20,
+  section 6), so the difference was seen at c2d4241 and not at 51a6bce.
+  Its cause is not traced.
 - The earlier stages put the input ports' hold buffers at the pins, packed
   beside the notch edge's 0.2 um pin pitch (542 of them in r18). The last
   stage leaves port nets as routed, so a miss on a port net after the
