@@ -223,8 +223,10 @@ The test command, run by CI:
 
     make ci
 
-It runs the model's unit tests, the run tables' check, the lock, design,
-bench, mutant and coverage checks, the tile flow through placement with
+It runs the model's unit tests, the run tables' check, the bench
+regression (`make regress`: every bench run on the RTL at seeds 1 to 10,
+built with Verilator as sign-off builds it), the lock, design, bench,
+mutant and coverage checks, the tile flow through placement with
 the early sign-off checks, the floorplan check and the tile's scan shift,
 and the top's synthesis with its early checks, in which the tile is a
 black box of its RTL's ports. The full sign-off:
@@ -238,7 +240,7 @@ checks: `check-targets` (SLVT share, utilization, tile shape, channels),
 with SPEF: setup, hold, skew across the hierarchy, and slew and capacitance
 at every leaf pin), `compare-abstract` (the tiles' views against flat
 timing at every tile port, reported, not judged), `check-scan-tile`,
-`check-scan-top` and `check-xprop`. `make check-selftest` and
+`check-scan-top`, `check-xprop` and `regress`. `make check-selftest` and
 `make check-sim-selftest` run each check on a bad input. Other targets:
 
     make opu_tile-gds        tile to GDS
