@@ -17,8 +17,8 @@ integration datasheet are in `doc/`.
 Release 1.2 (commit 51a6bce) is signed off at both levels by run r20,
 built from an empty folder: `make signoff` ended with `SIGNOFF PASS` for
 the tile and the top and every project check passing, and `signoff run
---release` passed on both levels (record `runs/r20_release_1_2.rst`). It
-carries the clock trees of run r19 (record `runs/r19_clock_trees.rst`),
+--release` passed on both levels (record "Run r20: further attempts on the clock trees' missed targets; release 1.2"). It
+carries the clock trees of run r19 (record "Run r19: clock trees of both levels from the floorplan"),
 built from the floorplan with the RTL, testbench and limits unchanged:
 the registers of both levels are clocked 396.9 ps after the top's `clk`
 pin at SS on average, against 634.4 ps in release 1.1, and the tile's own
@@ -91,8 +91,7 @@ check's, midway between early and late arrival, unless marked late.
 | Workload power at TT: top (with tiles and SRAMs), tile | 139.64, 5.81 mW | lower | 121.75, 4.69 mW | met |
 | Clock network's share of that power: top's own, tile | 3.07 of 139.64 mW, 1.78 of 5.81 mW | stated | 3.29 of 121.75 mW, 0.71 of 4.69 mW | stated |
 
-The attempts on the three missed targets (records `runs/r19_clock_trees.rst`
-and `runs/r20_release_1_2.rst`):
+The attempts on the three missed targets (the records of runs r19 and r20):
 
 - Skew at SS. (1) r19's tree: 93.0 ps, set by the top's register tree,
   one of whose nets spans 60 x 70 um round the SRAM columns with 52 fF of
@@ -139,10 +138,10 @@ and `runs/r20_release_1_2.rst`):
   reset, and the tile's reset stage). None is visible at a port of the
   top: `op_ready`'s rise after a core reset may come in the fourth or
   fifth cycle, every interval after a reset restarts the local sums, and
-  the drain reads a shadow only after its capture (run records
-  `runs/mutants_r11.rst` and `runs/mutants_tile.rst`). No test therefore
-  tells apart whether the MAC cells' clock gates open during reset, which
-  design review finding R3 asks for.
+  the drain reads a shadow only after its capture (records "Run r11:
+  bench and mutants on the changed RTL" and "Tile mutants: survivors of
+  the tile's draw"). No test therefore tells apart whether the MAC cells'
+  clock gates open during reset, which design review finding R3 asks for.
 - The tiles' Liberty views hold scalar setup and hold values and one
   clock-to-output table for the early and the late path, written from the
   max analysis. Each setup and hold value carries the derates and, for
@@ -150,8 +149,8 @@ and `runs/r20_release_1_2.rst`):
   on the safe side at setup and are optimistic by 9.3 ps of hold at most
   (r18). On the drain chain the launch arc makes them optimistic for hold
   by up to 15.6 ps at SS on r19's build, and the tiles' views are written
-  at 20 ps of clock slew where the top delivers up to 47.7 ps (record
-  `runs/r19_clock_trees.rst`, section 5). `make compare-abstract` reads a
+  at 20 ps of clock slew where the top delivers up to 47.7 ps (record of run r19,
+  section 5). `make compare-abstract` reads a
   port's slack as the pin's property, which can carry another path's
   reconvergence credit, so its chain-port figures (29.2 ps of setup, 19.5
   and 14.8 ps of hold on r19) are not path slacks. The flat check times
@@ -177,7 +176,7 @@ and `runs/r20_release_1_2.rst`):
 - The top's hold margin is small: +3.3 ps at sign-off and flat at FF in
   release 1.2 (r18: +5.1 ps), on a scan hop into a drain-sequencer
   register whose clock the last stage's outlier buffer delays after the
-  stage's hold repair (record `runs/r20_release_1_2.rst`, section 3).
+  stage's hold repair (record of run r20, section 3).
   Setup has +53.2 ps at sign-off and flat at SS.
 - The tile keeps a shared tie cell for its constant inputs (it is signed
   off with it); only the top gives each load its own.
@@ -206,8 +205,8 @@ and `runs/r20_release_1_2.rst`):
   and 374,913).
 - In release 1.2 the top's register tree spreads its registers over
   103 ps at SS (late) after routing, against 34 ps at its tree stage, and
-  the tree builder adds 364 dummy loads to the top's trees (record
-  `runs/r19_clock_trees.rst`, section 8). The trials of run r20 found the
+  the tree builder adds 364 dummy loads to the top's trees (record of run r19,
+  section 8). The trials of run r20 found the
   global route's latency table close to the routed one, but the flow
   writes that table only in those trials' scratch folders.
 
@@ -262,8 +261,8 @@ folder gives.
 
 ### Release 1.2
 
-Release 1.2 is commit 51a6bce, signed off in run r20 (record
-`runs/r20_release_1_2.rst`, section 4): the clock trees of run r19 on
+Release 1.2 is commit 51a6bce, signed off in run r20 (record of run r20,
+section 4): the clock trees of run r19 on
 release 1.1's RTL, testbench and limits. In a clone whose build folder
 started empty, `make signoff` was started at 51a6bce; it was stopped
 twice by hand while other runs shared the machine (once in the top's
@@ -281,8 +280,8 @@ missed targets of the clock-tree work and the known weaknesses above.
 
 ### Release 1.1
 
-Release 1.1 is commit f0f4d73, signed off in run r18 (record
-`runs/r18_build_from_empty.rst`). In a clone whose build folder started
+Release 1.1 is commit f0f4d73, signed off in run r18 (record "Run r18: both levels from
+an empty build"). In a clone whose build folder started
 empty, `make signoff` built both levels and ended `11 passed, 0 failed`.
 The first attempt in that clone was disturbed at the top's synthesis by a
 second make in the same folder, so the top's folder was emptied, the top
@@ -314,12 +313,12 @@ built files are those of be7e741:
 
 The figures were recorded (`--record`) from a build of the same
 commit's stages in the working folder, since `runs/signoff.csv` still
-held r13's. The hand-off views read back in both modes (record
-`runs/handoff_r14.rst`). Open at the release: the flat check missed
+held r13's. The hand-off views read back in both modes (record "Hand-off read-back for run
+r14"). Open at the release: the flat check missed
 setup at SS by 10.0 ps on `op_valid` to the issue context gate's fourth
 clone (`signoff/pending`, `flat_timing`), timed from the mean clock
 arrival over every register, the tiles' included; against the top's own
 registers, from which the constraints and sign-off count budgets, the
 path had +9.6 ps. Runs r15 to r17 cleared it and the misses that the
-flat check found after it (records `runs/r14_opu_top_close.rst`,
-`runs/r16_tile_ports.rst` and `runs/r17_view_margins.rst`).
+flat check found after it (records of runs r14, r16
+and r17).
