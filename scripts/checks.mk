@@ -102,10 +102,11 @@ flat-timing-development: development-netlists
 # ----------------------------------------------------------------------
 # The tiles' Liberty views against flat timing
 # ----------------------------------------------------------------------
-# The slack through each tile port with the tiles as their views, one sta
-# session a corner, set against the ports' slack in the flat check's last
-# run (check-flat-timing writes it beside its reports). Reported, not
-# judged; the step fails only when the two cannot be compared.
+# The worst path through each tile port with the tiles as their views,
+# one sta session a corner, set against the same ports in the flat
+# check's last run (check-flat-timing writes them beside its reports).
+# Reported, not judged; the step fails only when the two cannot be
+# compared.
 CHECK_ABSTRACT := $(CHECK_BUILD)/abstract_ports
 
 compare-abstract:
@@ -166,5 +167,9 @@ check-selftest: development-netlists
 	  env DATABASE=$(SELFTEST_TOP_DB) BUMPS=$(CHECK_SELFTEST)/far_bump NETS=VDD \
 	    TILE_POWER=$(CHECK_SELFTEST)/tile_power.txt REPORT=$(CHECK_SELFTEST)/ir_far_bump.rpt \
 	    $(CHECK_OPENROAD) -exit scripts/ir_top.tcl)
+
+	$(call expect_failure,compare_ports_unparsed_slack,line 3: slack .INF.$$,\
+	  $(PYTHON_EXE) scripts/compare_ports.py slow tests/cases/port_slacks_unparsed.tsv \
+	    tests/cases/port_slacks_unparsed.tsv)
 
 	@echo "selftest: every check failed on its bad input"

@@ -10,17 +10,20 @@ the flat timing check, which reads the tiles' netlists and SPEF
 
     compare_ports.py CORNER ABSTRACT.tsv FLAT.tsv
 
-The difference is flat minus abstract: below zero, the view is
-optimistic at that port. The figures are reported, not judged; the flat
-check judges flat timing. The run fails when a file cannot be read whole
-or the two files do not list the same ports, since nothing can then be
-compared."""
+A port's slack is that of the worst path through it. The difference is
+flat minus abstract: below zero, the view is optimistic at that port.
+Each file also holds the slack property of the port's leaf pins, which
+can carry another path's clock reconvergence credit; its worst figures
+are shown beside the paths' for comparison. The figures are reported,
+not judged; the flat check judges flat timing. The run fails when a file
+cannot be read whole or the two files do not list the same ports, since
+nothing can then be compared."""
 
 import re
 import sys
 from collections import defaultdict
 
-HEADER = ["tile", "port", "direction", "setup_ps", "hold_ps"]
+HEADER = ["tile", "port", "direction", "setup_ps", "hold_ps", "setup_property_ps", "hold_property_ps"]
 
 
 def read(path):
@@ -36,11 +39,11 @@ def read(path):
         sys.exit(f"FAIL {path}: header {lines[1]!r}")
     for number, line in enumerate(lines[2:], start=3):
         fields = line.split("\t")
-        if len(fields) != 5:
+        if len(fields) != len(HEADER):
             sys.exit(f"FAIL {path} line {number}: unparsed: {line!r}")
-        tile, port, direction, setup, hold = fields
+        tile, port, direction = fields[:3]
         values = []
-        for text in (setup, hold):
+        for text in fields[3:]:
             if text == "none":
                 values.append(None)
             elif re.fullmatch(r"-?\d+\.\d", text):
@@ -51,6 +54,15 @@ def read(path):
     if not rows:
         sys.exit(f"FAIL {path}: no port")
     return lines[0], rows
+
+
+def format_slack(value):
+    return "none" if value is None else f"{value:.1f}"
+
+
+def worst_of(values):
+    numbers = [value for value in values if value is not None]
+    return format_slack(min(numbers)) if numbers else "none"
 
 
 def group_of(port):
@@ -72,6 +84,9 @@ def main():
     print(f"views           {abstract_source[2:]}")
     print(f"flat            {flat_source[2:]}")
     print(f"ports           {len(abstract)}")
+    for name, rows in (("views", abstract), ("flat", flat)):
+        moved = sum(values[0] != values[2] or values[1] != values[3] for values in rows.values())
+        print(f"{name + ' moved':15s} {moved} ports where the worst path differs from the pin property")
     print()
     checks = [("setup", 0), ("hold", 1)] if corner == "slow" else [("hold", 1)]
     worst_rows = []
@@ -80,16 +95,19 @@ def main():
         one_sided = defaultdict(int)
         for key, values in abstract.items():
             view, timed = values[index], flat[key][index]
+            view_property, flat_property = values[index + 2], flat[key][index + 2]
             name = (group_of(key[1]), key[2])
             if view is None and timed is None:
                 continue
             if view is None or timed is None:
                 one_sided[name] += 1
                 continue
-            groups[name].append((timed - view, view, timed, key))
-            worst_rows.append((timed - view, check, view, timed, key))
-        print(f"{check} at {corner}, ps: worst slack of the group's ports, and flat minus view over its ports")
-        print(f"{'port':16s} {'dir':6s} {'ports':>5s} {'view':>8s} {'flat':>8s} {'diff min':>9s} {'diff max':>9s} {'one-sided':>9s}")
+            groups[name].append((timed - view, view, timed, view_property, flat_property))
+            worst_rows.append((timed - view, check, view, timed, key, view_property, flat_property))
+        print(f"{check} at {corner}, ps: worst path slack of the group's ports, flat minus view over its ports, "
+              f"and the worst pin property")
+        print(f"{'port':16s} {'dir':6s} {'ports':>5s} {'view':>8s} {'flat':>8s} {'diff min':>9s} {'diff max':>9s} "
+              f"{'one-sided':>9s} {'view pin':>9s} {'flat pin':>9s}")
         for name in sorted(set(groups) | set(one_sided)):
             entries = groups.get(name, [])
             if entries:
@@ -97,16 +115,18 @@ def main():
                 flat_worst = min(entry[2] for entry in entries)
                 low = min(entry[0] for entry in entries)
                 high = max(entry[0] for entry in entries)
+                properties = [worst_of(entry[column] for entry in entries) for column in (3, 4)]
                 print(f"{name[0]:16s} {name[1]:6s} {len(entries):5d} {view_worst:8.1f} {flat_worst:8.1f} "
-                      f"{low:9.1f} {high:9.1f} {one_sided.get(name, 0):9d}")
+                      f"{low:9.1f} {high:9.1f} {one_sided.get(name, 0):9d} {properties[0]:>9s} {properties[1]:>9s}")
             else:
                 print(f"{name[0]:16s} {name[1]:6s} {0:5d} {'-':>8s} {'-':>8s} {'-':>9s} {'-':>9s} "
-                      f"{one_sided.get(name, 0):9d}")
+                      f"{one_sided.get(name, 0):9d} {'-':>9s} {'-':>9s}")
         print()
-    worst_rows.sort()
-    print("ports where the view is most optimistic (flat minus view)")
-    for difference, check, view, timed, key in worst_rows[:10]:
-        print(f"  {check:5s} {key[0]}/{key[1]:20s} view {view:8.1f}  flat {timed:8.1f}  diff {difference:7.1f}")
+    worst_rows.sort(key=lambda row: row[:5])
+    print("ports where the view is most optimistic (flat minus view), with the pin properties")
+    for difference, check, view, timed, key, view_property, flat_property in worst_rows[:10]:
+        print(f"  {check:5s} {key[0]}/{key[1]:20s} view {view:8.1f}  flat {timed:8.1f}  diff {difference:7.1f}"
+              f"  pin: view {format_slack(view_property):>6s}  flat {format_slack(flat_property):>6s}")
     print()
     print(f"abstract against flat {corner}: compared")
 
