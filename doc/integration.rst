@@ -18,12 +18,15 @@ are given in the specification (OPU FP8 Outer-Product Unit: Specification)
 and the interface document (OPU Interface). This datasheet gives what core
 integration needs besides them.
 
-Both levels are signed off in run r18, built from an empty folder at
-the release commit of release 1.1, on which every project check passed,
-the flat timing of both levels included. The tile's figures are those of
-run r11, which every build since has repeated. Every figure names the
-run that made it: r11 for the tile, r18 for the top, and r17, r16, r14,
-r13 or r10 where a later run gave no figure of its own.
+Both levels are signed off in run r21, built from an empty folder at
+the release commit of release 1.3, on which every project check passed,
+the flat timing of both levels included
+([[R21: SIGNOFF PASS lines of opu_tile and opu_top and the tally of make signoff, from the release build's make signoff log]]).
+Release 1.3 carries the clock trees that run r19 built at both levels,
+with the top's buffers for outlying clock pins placed after the closing
+stage's skew step. The tile is unchanged since run r19. Every figure
+names the run that made it: r21 for both levels, and r19, r17, r11, r10
+or r09 where a later run gave no figure of its own.
 
 ``make handoff`` writes the views of each level into
 ``build/handoff/opu_tile/`` and ``build/handoff/opu_top/``, as the table
@@ -80,7 +83,9 @@ Pins are 0.4 um long, lie inside the outline and touch it. They follow each
 other in the order of the table below, about 0.21 um apart on the notch
 edges and about 0.44 um apart on the south edge, on the grid of their layer,
 and alternate between the two layers of their edge. The placement is that
-of the floorplan script, read back from the routed top of r10.
+of the floorplan script, read back from the routed top of r21. The notch
+edges' pins stand where they stood in run r10, and the south edge's pins
+6.1 um further west.
 
 .. list-table::
    :header-rows: 1
@@ -117,19 +122,19 @@ of the floorplan script, read back from the routed top of r10.
    * - ``scan_en``, ``test_mode``, ``scan_in[16:0]``, ``scan_out[16:0]``
      - south
      - M5
-     - y = 0, x = 265.31 to 280.81
+     - y = 0, x = 259.21 to 274.72
    * - ``apb_clk``, ``apb_rst_n``
      - south
      - M5
-     - x = 281.29 and 281.72
+     - x = 275.20 and 275.63
    * - ``apb_psel`` to ``apb_pslverr``
      - south
      - M5
-     - x = 282.16 to 317.58
+     - x = 276.06 to 311.48
    * - ``rd_req_valid`` to ``rd_data[127:0]``
      - south
      - M5
-     - x = 318.06 to 380.08
+     - x = 311.96 to 373.98
 
 The register file must therefore drive the issue pins on both notch edges,
 within about 56 um of the inner corner. The south edge pins lie below the
@@ -153,9 +158,12 @@ the specification (section 9.1).
 ``apb_clk`` on the south edge below the top logic region. The top's tree
 clocks each tile pin early by the tile's own insertion delay, so that the
 registers of both levels see one arrival. Insertion delay is taken here as
-the mean arrival of a clock at its registers from the port, and skew as the
-spread of those arrivals across the hierarchy, whose limit is 100 ps. The
-figures are given below.
+the arrival of a clock at its registers from the port, midway between the
+early and the late arrival with 5% OCV, and skew as the spread of those
+arrivals across the hierarchy, whose limit is 100 ps. The top's figures
+are those of the project's flat check on both netlists with their
+parasitics, and the tile's those of its sign-off and its Liberty views.
+The figures are given below.
 
 .. list-table::
    :header-rows: 1
@@ -166,33 +174,33 @@ figures are given below.
      - FF
      - Run
    * - Top ``clk`` insertion delay, registers of both levels, routed top
-     - 585.8 to 665.5 ps
-     - 310.9 to 392.6 ps
-     - r18
+     - 397.7 ps mean, 369.7 to 455.2 ps
+     - 273.1 ps mean, 238.6 to 311.6 ps
+     - r21
    * - Top ``clk`` skew, both levels, routed top
-     - 79.7 ps
-     - 81.7 ps
-     - r18
+     - 85.5 ps
+     - 73.0 ps
+     - r21
    * - Top ``apb_clk`` insertion delay
-     - 145.3 to 166.0 ps
-     - 77.1 to 86.4 ps
-     - r18
+     - 101.9 ps mean, 78.6 to 107.0 ps
+     - 62.9 ps mean, 45.7 to 66.4 ps
+     - r21
    * - Top ``apb_clk`` skew
+     - 28.4 ps
      - 20.7 ps
-     - 9.2 ps
-     - r18
+     - r21
    * - Tile ``clk`` insertion delay, mean
-     - 340.2 ps
-     - 178.9 ps
-     - r11
+     - 124.8 ps
+     - 84.8 ps
+     - r21
    * - Tile ``clk`` pin to registers, as its Liberty gives it
-     - 293.9 to 347.8 ps
-     - 157.4 to 185.5 ps
-     - r11
+     - 104.5 to 139.5 ps
+     - 72.8 to 96.5 ps
+     - r21
    * - Tile port-register spread
-     - 14.1 ps
-     - 11.4 ps
-     - r11
+     - 10.2 ps
+     - 8.5 ps
+     - r21
 
 4. Port budgets
 ===============
@@ -200,12 +208,13 @@ figures are given below.
 Budgets count from the mean clock arrival at the top's registers, so an
 input budget of 440 ps means that data arrive at most 440 ps after the
 clock edge reaches those registers. These are the top's own registers,
-not those inside the tiles: counted over every register, the tiles'
-included, the mean lies about 19 ps later at SS (19.4 ps in run r14), and
-the project's flat check times the inputs from that later mean (in r14
-the path from ``op_valid`` to the issue context gate's fourth clone had
-+9.6 ps against the budget as given and -10.0 ps there; r15 to r18 pass
-both ways). Every input is driven by a
+not those inside the tiles. Counted over every register, the tiles'
+included, the mean lies 16.9 ps earlier at SS (397.7 against 414.6 ps in
+run r21), and the project's flat check times the inputs from that earlier
+mean, so an input path has that much more setup margin and that much less
+hold margin there than against the budget as given. In r21 the flat check
+passes every input path at both corners. In run r14, before run r19
+rebuilt the trees of both levels, that mean lay 19.4 ps later. Every input is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF. The uncertainty is
 35 ps for setup and 8 ps for hold, on-chip variation is 5%, and the SRAM's
 own delays carry a derate of 10% each way. The budgets of each mode are
@@ -294,8 +303,8 @@ with the reference registers written out, but leaves ``scan_en`` and
 
 VDD and VSS are the top's M9 straps, 1.6 um wide at a pitch of 10.8 um for
 each net. They run north and south across the whole outline and stop at
-the notch. There are 84 straps of each net, and every VSS strap lies 3.2 um
-west of a VDD strap (r10). The tiles are fed through M6 straps over their
+the notch. There are 85 straps of each net, and every VSS strap lies 3.2 um
+west of a VDD strap (r21). The tiles are fed through M6 straps over their
 M5 pins, and the SRAMs through M5 straps over their M4 bars.
 
 5.2 Bumps and IR drop
@@ -306,8 +315,8 @@ for the top, because the drops add. The top is analysed with the chip's
 bumps modelled as a micro-bump array of 50 um pitch for each rail, with
 25 um round pads and the VSS array offset from the VDD array by half a pitch
 in x and y. Each bump feeds the M9 straps under its pad at points 5 um apart
-along each strap, which gives 48 VDD bumps with 477 feed points and 46 VSS
-bumps with 432 on the grid of r10. The chip's bump array must be at least
+along each strap, which gives 48 VDD bumps with 475 feed points and 46 VSS
+bumps with 442 on the grid of r21. The chip's bump array must be at least
 as dense over the top. The drops and the power are given below, with each
 SRAM counted at 2 mW.
 
@@ -321,24 +330,24 @@ SRAM counted at 2 mW.
      - Run
    * - Tile IR drop
      - 1%
-     - 0.22% (1.57 mV, VDD)
-     - r11
+     - 0.26% (1.83 mV, VDD)
+     - r21
    * - Top IR drop, VDD
      - 2%
-     - 1.01% (7.04 mV, project check with workload power)
-     - r18
+     - 1.01% (7.08 mV, project check with the tiles' workload power)
+     - r21
    * - Top IR drop, VSS
      - 2%
-     - 1.83% (12.80 mV, project check with workload power)
-     - r18
+     - 1.84% (12.90 mV, project check with the tiles' workload power)
+     - r21
    * - Tile power, workload
      -
-     - 5.81 mW
-     - r11
+     - 4.69 mW
+     - r21
    * - Top power with the tiles and SRAMs, workload
      -
-     - 139.6 mW
-     - r18
+     - [[R21: top's workload power at TT in mW (figure power_mw), from signoff_runs/opu_top/report.json of the release build]]
+     - r21
 
 6. Resets
 =========
@@ -405,8 +414,8 @@ internal resets directly. The chains are given below.
    * - 0 to 15
      - ``clk``
      - the four chains of ``u_tile_i`` in order (572 flip-flops each, r09),
-       then band i of the top's own ``clk`` flip-flops (243 or 244)
-     - 2,531 or 2,532 (r10)
+       then band i of the top's own ``clk`` flip-flops (242 or 243)
+     - 2,530 or 2,531 (r21)
    * - 16
      - ``apb_clk``
      - the top's own ``apb_clk`` flip-flops
@@ -450,23 +459,25 @@ check.
        ``write_timing_model`` writes them nominal and for a sharp edge;
        since run r17 each is moved by the port's slack with the level's
        derates, setup at the 160 ps limit, so that they err on the safe
-       side at the pin. Compared port by port with flat timing, the
-       tile's views were optimistic by up to 142.5 ps of setup on r15
-       (run record r16). On r18 they err on the safe side at setup
-       outside the drain chain, and are optimistic by 9.3 ps of hold at
-       most there; between two tiles on the drain chain they are
-       optimistic by up to 40.0 ps of setup and 47.9 ps of hold at SS
-       and 30.2 ps of hold at FF, where those ports have 580.0, 121.2
-       and 43.3 ps flat (run record r18). A view's clock-to-output
-       table serves both the early and the late path. The project's
-       flat check times these paths and judges the slew at every leaf
-       pin.
+       side at the pin. Compared port by port with flat timing, each
+       port's slack taken from its worst path, the tile's views on r21
+       are optimistic by at most 6.2 ps of setup (``scan_out``) and
+       1.3 ps elsewhere. For hold they are optimistic by up to 21.1 ps
+       at SS (``scan_in``, and 19.7 ps on the drain chain between two
+       tiles) and 11.5 ps at FF (the drain chain), where those ports
+       have at least 95.0 ps at SS and 49.3 ps at FF flat (record of run
+       r21, section 5). A view's clock-to-output table serves both the early
+       and the late path, and is written from the max analysis. The
+       views are written at 20 ps of clock slew at the tile's pin, where
+       the top's trunk delivers up to 47.7 ps at SS (run r19). The
+       project's flat check times these paths and judges the slew at
+       every leaf pin.
    * - Hold at FF across a tile pin
      - OpenSTA takes the tile's insertion delay from the Liberty view read
        first (slow) at every corner, so these figures are estimates in any
        session that reads several corners.
    * - Shift timing on the views
-     - In the read-back, 8,281 endpoints of r10, and as many of r14, carry
+     - In every read-back from r10 to r20, 8,281 endpoints carry
        no check in mode shift, because OpenSTA passes no rising edge
        through the kit's clock gate once its test enable is a constant.
        Sign-off's own timing reports none.
@@ -475,6 +486,6 @@ check.
    * - Tile netlist and SPEF
      - Not read back. The tile is read through its LEF and Liberty.
 
-The read-back of the r11 tile and r14 top views, as released, is
-recorded in the run record Hand-off read-back for run r14; that of the
-r09 tile and r10 top views in Hand-off read-back for run r11.
+The read-back of release 1.2's views is recorded in the record of run r20
+(section 4), and that of release 1.3's views in the record of run r21
+(section [[R21: section of the record of run r21 that gives the hand-off read-back of both modes]]).
