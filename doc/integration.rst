@@ -20,8 +20,9 @@ integration needs besides them.
 
 Both levels are signed off in run r21, built from an empty folder at
 the release commit of release 1.3, on which every project check passed,
-the flat timing of both levels included
-([[R21: SIGNOFF PASS lines of opu_tile and opu_top and the tally of make signoff, from the release build's make signoff log]]).
+the flat timing of both levels included (``SIGNOFF PASS`` for
+``opu_tile`` with 28 checks passed and for ``opu_top`` with 30, and
+``make signoff`` ending 12 passed, 0 failed).
 Release 1.3 carries the clock trees that run r19 built at both levels,
 with the top's buffers for outlying clock pins placed after the closing
 stage's skew step. The tile is unchanged since run r19. Every figure
@@ -346,7 +347,7 @@ SRAM counted at 2 mW.
      - r21
    * - Top power with the tiles and SRAMs, workload
      -
-     - [[R21: top's workload power at TT in mW (figure power_mw), from signoff_runs/opu_top/report.json of the release build]]
+     - 121.76 mW
      - r21
 
 6. Resets
@@ -488,4 +489,4 @@ check.
 
 The read-back of release 1.2's views is recorded in the record of run r20
 (section 4), and that of release 1.3's views in the record of run r21
-(section [[R21: section of the record of run r21 that gives the hand-off read-back of both modes]]).
+(section 4).

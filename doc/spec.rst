@@ -474,10 +474,10 @@ closing stage gives a register whose clock pin sees more than 58 ps of
 slew at SS, and stands more than 30 um from its leaf's driver, a buffer at
 its place on the driver's input net, shared with such registers of its
 leaf within 20 um, so that the last stage times the buffer on routed
-wires (run r20; in release 1.2 the last stage places these buffers itself,
-as in run r19). The last stage repairs hold to +8 ps where no setup slack
-falls below 30 ps (run r20; in release 1.2, only once hold misses, to
-+5 ps). The same stages repair slew, setup and hold on the extracted
+wires (runs r20 and r21; in release 1.2 the last stage placed these
+buffers itself, as in run r19). The last stage repairs hold to +8 ps where
+no setup slack falls below 30 ps (runs r20 and r21; in release 1.2, only
+once hold missed, to +5 ps). The same stages repair slew, setup and hold on the extracted
 wires, with the reset's hold check of shift mode added to the
 functional constraints that the flow repairs. A clock gate whose enable
 check misses its margin gets one delay buffer ahead of its clock pin if

@@ -264,7 +264,7 @@ Figure                             This record                   Second machine
 =================================  ============================  ============
 Tile sign-off: setup, hold, power  +23.3 ps, +9.2 ps, 4.6861 mW  the same, SIGNOFF PASS (28)
 Top global route: setup, cells     +14.1 ps (r19, section 7)     +14.1 ps, 28,300
-Top global route latency table     not written by the flow       spread 59.3 ps SS and 64.3 ps FF, 814 hold buffers (532 on input port nets)
+Top tree stage latency table       59.3, 64.3 ps; 814 buffers    the same (532 of the buffers on input port nets), given there as the global route's table
 Top closing stage                  setup -26.0, hold -6.6 ps     the same, 9 endpoints
 Top last stage                     setup +53.2, hold +3.3 ps     the same stop at ``u_readout.section[184]``, 22 more nets removed, setup +53.2, hold +3.3 ps
 ``make signoff``                   11 passed, 0 failed           11 passed, 0 failed in 168 minutes, SIGNOFF PASS opu_top (30), 121.75 mW, flat setup +53.2, hold +18.0 SS and +3.3 FF, skew 93.0 SS and 70.8 FF, IR VDD 1.01% and VSS 1.84%

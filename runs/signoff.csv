@@ -19,16 +19,16 @@ opu_top,bench_cycles,7147
 opu_top,bench_issue_rate_pct,100
 opu_top,bench_workload_end_ns,6044.4
 opu_top,bench_workload_start_ns,1777.6
-opu_top,cell_area_um2,4100.83
+opu_top,cell_area_um2,4102.16
 opu_top,core_area_um2,160258
 opu_top,die_area_um2,162380
 opu_top,excepted_endpoints,338
 opu_top,exceptions,16
-opu_top,hold_slack_ns,0.003289
+opu_top,hold_slack_ns,0.006315
 opu_top,max_delays_ns,15.111
 opu_top,period_ns,1.111
-opu_top,power_mw,121.75
-opu_top,setup_slack_ns,0.053178
+opu_top,power_mw,121.762
+opu_top,setup_slack_ns,0.056717
 opu_top,synth_cells,22048
 opu_top,timed_endpoints,26091
-opu_top,wire_length_um,498605
+opu_top,wire_length_um,498547

@@ -10,64 +10,63 @@ with eight 128x64 SRAMs, a read-out port to the core's load-store path and an
 APB slave on its own clock. The specification, the interface and the
 integration datasheet are in `doc/`.
 
-![Routed top of release 1.2, run r19's layout](runs/img/r19_opu_top_routed.png)
+![Routed top of release 1.3, run r21](runs/img/r21_opu_top_routed.png)
 
 ## Status
 
-Release 1.2 (commit 51a6bce) is signed off at both levels by run r20,
+Release 1.3 (commit 1830e2a) is signed off at both levels by run r21,
 built from an empty folder: `make signoff` ended with `SIGNOFF PASS` for
-the tile and the top and every project check passing, and `signoff run
---release` passed on both levels (record "Run r20: further attempts on the clock trees' missed targets; release 1.2"). It
-carries the clock trees of run r19 (record "Run r19: clock trees of both levels from the floorplan"),
-built from the floorplan with the RTL, testbench and limits unchanged:
-the registers of both levels are clocked 396.9 ps after the top's `clk`
-pin at SS on average, against 634.4 ps in release 1.1, and the tile's own
-insertion is 124 to 152 ps. The top has +53.2 ps of setup and +3.3 ps of
-hold at sign-off, and 93.0 ps of skew across the hierarchy at SS against
-the limit of 100 ps. `signoff/pending` has no rows.
+the tile and the top and every project check passing, `make regress`
+included, and `signoff run --release` passed on both levels (record "Run
+r21: the bench at every seed; release 1.3"). It carries release 1.2's
+clock trees (record "Run r19: clock trees of both levels from the
+floorplan") with the buffers for outlying clock pins placed after the
+closing stage's skew step, on the RTL of release 1.2. The top has
++56.7 ps of setup and +6.3 ps of hold at sign-off, the registers of both
+levels are clocked 397.7 ps after the top's `clk` pin at SS on average,
+and the skew across the hierarchy is 85.5 ps at SS against the limit of
+100 ps. Every bench run passes at seeds 1 to 10. `signoff/pending` has
+no rows.
 
-Three targets of the clock-tree work are missed in release 1.2, each
-after three attempts: skew across the hierarchy at SS (93.0 ps against
-70 ps), the top's hold buffers (1,934 against 1,200) and the top's hold
-margin (+3.3 ps against +5 ps). A fourth attempt on the hold margin,
-made after the release build had started, meets it in the working folder
-(commit dfa6828: hold +9.1 ps at the last stage, +6.3 ps flat at FF) and
-is not released; see "Clock trees" below.
+Two targets of the clock-tree work stay missed, each after three
+attempts in release 1.2: skew across the hierarchy at SS (85.5 ps
+against 70 ps) and the top's hold buffers (1,945 against 1,200). The
+third, the top's hold margin of +5 ps, is met in release 1.3.
 
 ## Targets and results
 
 The table gives each target of the specification against the figures of
-run r20, release 1.2, built from an empty folder at commit 51a6bce. Timing is at SS
-with 5% OCV and extracted parasitics, as `signoff` times it; the SRAMs
-have only a typical view, so paths through them are estimates. Every run
-is listed in `runs/runs.csv`, with a record of each run that decided
-something in `runs/`.
+run r21, release 1.3, built from an empty folder at commit 1830e2a.
+Timing is at SS with 5% OCV and extracted parasitics, as `signoff` times
+it; the SRAMs have only a typical view, so paths through them are
+estimates. Every run is listed in `runs/runs.csv`, with a record of each
+run that decided something in `runs/`.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, tile | 1.111 ns | setup +23.3 ps, hold +9.2 ps | r20, 51a6bce | met |
-| Core clock, top | 1.111 ns | setup +53.2 ps at SS, hold +3.3 ps, the worse of SS and FF, both modes | r20, 51a6bce | met |
-| APB clock | 4.0 ns | met at the top (flat skew 27.9 ps at SS) | r20, 51a6bce | met |
-| Skew across the hierarchy | 100 ps | 93.0 ps at SS, 70.8 ps at FF (flat timing, project check) | r20, 51a6bce | met |
-| Flat timing of both levels | no miss; every leaf pin within its slew and capacitance limits | setup +53.2 ps and hold +18.0 ps at SS, hold +3.3 ps at FF, no leaf pin over a limit (project check) | r20, 51a6bce | met |
+| Core clock, tile | 1.111 ns | setup +23.3 ps, hold +9.2 ps | r21, 1830e2a | met |
+| Core clock, top | 1.111 ns | setup +56.7 ps at SS, hold +6.3 ps, the worse of SS and FF, both modes | r21, 1830e2a | met |
+| APB clock | 4.0 ns | met at the top (flat skew 28.4 ps at SS) | r21, 1830e2a | met |
+| Skew across the hierarchy | 100 ps | 85.5 ps at SS, 73.0 ps at FF (flat timing, project check) | r21, 1830e2a | met |
+| Flat timing of both levels | no miss; every leaf pin within its slew and capacitance limits | setup +56.7 ps and hold +18.3 ps at SS, hold +6.3 ps at FF, no leaf pin over a limit (project check) | r21, 1830e2a | met |
 | Issue rate, 128-step intervals | at least 97% | 100% | bench `workload` | met |
-| Whole unit | about 340,000 placed cells | 355,396 (16 x 20,378 + 29,348) | r20, 51a6bce | 4.5% over |
-| Tile utilization and shape | 60%, about 3:1 | 60.5%, 117.18 x 40.50 um (2.89:1) | r20, 51a6bce | met |
-| Outline | tile 4,975 um2, top 163,000 um2 | 4,745.8 um2, 162,379.7 um2 | r20, 51a6bce | met |
-| Channels between tiles | 12 um or less | 7.24 to 7.67 um (x), 11.88 to 11.90 um (y) | r20, 51a6bce | met |
-| SLVT share | 28% or less | tile 17.1%, top 12.9%, unit 16.7% (project check) | r20, 51a6bce | met |
-| Static IR drop | 1% tile, 2% top | tile within 1% (sign-off `ir`); top VDD 1.01% and VSS 1.84% with workload power (project check) | r20, 51a6bce | met |
-| Clock pin slew | 60 ps at TT | within at both levels (sign-off `clocks`) | r20, 51a6bce | met |
-| DRC, LVS (traced), routing | clean | clean at both levels | r20, 51a6bce | met |
-| Coverage | 90% of lines and branches | top 99.8% of lines and 95% of branches, tile 100% and 93.75% | r20, 51a6bce | met |
-| Scan shift, four-state reset | every chain, no unknown control output | pass on both final netlists: the tile's 4 chains of 572 and the top's 17 chains, and the four-state check | r18, f0f4d73 | met |
+| Whole unit | about 340,000 placed cells | 355,409 (16 x 20,378 + 29,361) | r21, 1830e2a | 4.5% over |
+| Tile utilization and shape | 60%, about 3:1 | 60.5%, 117.18 x 40.50 um (2.89:1) | r21, 1830e2a | met |
+| Outline | tile 4,975 um2, top 163,000 um2 | 4,745.8 um2, 162,379.7 um2 | r21, 1830e2a | met |
+| Channels between tiles | 12 um or less | 7.24 to 7.67 um (x), 11.88 to 11.90 um (y) | r21, 1830e2a | met |
+| SLVT share | 28% or less | tile 17.1%, top 12.9%, unit 16.7% (project check) | r21, 1830e2a | met |
+| Static IR drop | 1% tile, 2% top | tile within 1% (sign-off `ir`); top VDD 1.01% and VSS 1.84% with workload power (project check) | r21, 1830e2a | met |
+| Clock pin slew | 60 ps at TT | within at both levels (sign-off `clocks`) | r21, 1830e2a | met |
+| DRC, LVS (traced), routing | clean | clean at both levels | r21, 1830e2a | met |
+| Coverage | 90% of lines and branches | top 99.8% of lines and 95% of branches, tile 100% and 93.75% | r21, 1830e2a | met |
+| Scan shift, four-state reset | every chain, no unknown control output | pass on both final netlists: the tile's 4 chains of 572 and the top's 17 chains, and the four-state check | r21, 1830e2a | met |
 
-## Clock trees (runs r19 and r20)
+## Clock trees (runs r19 to r21)
 
 Run r19 replaced the stock tree builder's trees with structures built by
 query from the floorplan (`flow/opu_tile/cts.tcl`, `flow/opu_top/cts.tcl`,
 described in the specification's section on modes and clocks), and
-release 1.2 carries them. In the tile, a root at the clock pin drives
+releases 1.2 and 1.3 carry them. In the tile, a root at the clock pin drives
 eight taps on the long axis, each clock gate drives its own registers
 from their centroid, and free registers hang on leaf buffers by their
 tap. In the top, a trunk runs from the port along the two tile channels,
@@ -75,23 +74,26 @@ each tile pin joins the stretch that passes it, and the top's registers
 share one register root that carries their common delay. Every clock
 cell of both levels is SLVT. Each tree is judged at its tree stage from a
 latency table (`reports/cts_latency*.rpt`, written again on the routed
-level as `final_latency.rpt`). The table below gives the targets of this
-work against release 1.1 (r18) and release 1.2 (built from empty in run
-r20, whose figures equal r19's); insertion and skew are the flat
-check's, midway between early and late arrival, unless marked late.
+level as `final_latency.rpt`, and since release 1.3 on the global route
+as `global_route_latency.rpt`). The table below gives the targets of this
+work against release 1.1 (r18), release 1.2 (built from empty in run r20,
+whose figures equal r19's) and release 1.3 (built from empty in run r21);
+insertion and skew are the flat check's, midway between early and late
+arrival, unless marked late.
 
-| Item | Release 1.1 | Target | Release 1.2 | State |
-|---|---|---|---|---|
-| Insertion at the registers of both levels from the top's `clk`, mean at SS | 634.4 ps | 520 ps or less | 396.9 ps | met |
-| Tile's own insertion, pin to registers, at SS | 301 to 355 ps (view) | 220 ps or less | 124.2 to 151.8 ps late on the routed tile | met |
-| Skew across the hierarchy, SS and FF | 79.7, 81.7 ps | 70 ps or less at both | 93.0, 70.8 ps | missed after three attempts |
-| Hold buffers in the top, all stages | 2,130 cells named `hold*` (2,120 HB4xp67), 542 on input port nets | 1,200 or fewer | 1,934, 539 on input port nets | missed after three attempts |
-| Setup slack at SS: tile, top, flat | +14.9, +38.2, +18.3 ps | no worse | +23.3, +53.2, +53.2 ps | met |
-| Hold slack, worse of SS and FF: tile, top | +11.7, +5.1 ps | +5 ps or more at both | +9.2, +3.3 ps | missed at the top after three attempts |
-| Workload power at TT: top (with tiles and SRAMs), tile | 139.64, 5.81 mW | lower | 121.75, 4.69 mW | met |
-| Clock network's share of that power: top's own, tile | 3.07 of 139.64 mW, 1.78 of 5.81 mW | stated | 3.29 of 121.75 mW, 0.71 of 4.69 mW | stated |
+| Item | Release 1.1 | Target | Release 1.2 | Release 1.3 | State |
+|---|---|---|---|---|---|
+| Insertion at the registers of both levels from the top's `clk`, mean at SS | 634.4 ps | 520 ps or less | 396.9 ps | 397.7 ps | met |
+| Tile's own insertion, pin to registers, at SS | 301 to 355 ps (view) | 220 ps or less | 124.2 to 151.8 ps late on the routed tile | the same tile | met |
+| Skew across the hierarchy, SS and FF | 79.7, 81.7 ps | 70 ps or less at both | 93.0, 70.8 ps | 85.5, 73.0 ps | missed after three attempts |
+| Hold buffers in the top, all stages | 2,130 cells named `hold*` (2,120 HB4xp67), 542 on input port nets | 1,200 or fewer | 1,934, 539 on input port nets | 1,945, 539 on input port nets | missed after three attempts |
+| Setup slack at SS: tile, top, flat | +14.9, +38.2, +18.3 ps | no worse | +23.3, +53.2, +53.2 ps | +23.3, +56.7, +56.7 ps | met |
+| Hold slack, worse of SS and FF: tile, top | +11.7, +5.1 ps | +5 ps or more at both | +9.2, +3.3 ps | +9.2, +6.3 ps | met in release 1.3, at the fourth attempt |
+| Workload power at TT: top (with tiles and SRAMs), tile | 139.64, 5.81 mW | lower | 121.75, 4.69 mW | 121.76, 4.69 mW | met |
+| Clock network's share of that power: top's own, tile | 3.07 of 139.64 mW, 1.78 of 5.81 mW | stated | 3.29 of 121.75 mW, 0.71 of 4.69 mW | 3.30 of 121.76 mW, 0.71 of 4.69 mW | stated |
 
-The attempts on the three missed targets (the records of runs r19 and r20):
+The attempts on the three targets that release 1.2 missed (the records of
+runs r19, r20 and r21):
 
 - Skew at SS. (1) r19's tree: 93.0 ps, set by the top's register tree,
   one of whose nets spans 60 x 70 um round the SRAM columns with 52 fF of
@@ -122,13 +124,10 @@ The attempts on the three missed targets (the records of runs r19 and r20):
   the last stage repairing to +8 ps with a 30 ps setup floor: hold
   +9.8 ps and setup +44.8 ps, but the closing stage's skew step then
   delayed ten registers that looked early, and the register spread rose
-  to 137.6 ps. A fourth attempt, made after those three, places the
-  buffers after the skew step (commit dfa6828): in the working folder, on
-  r19's stages, the last stage ended at setup +56.7 ps and hold +9.1 ps,
-  and the flat check gave hold +18.3 ps at SS and +6.3 ps at FF and skew
-  85.5 ps at SS and 73.0 ps at FF. It meets the hold target there, but it
-  was not built from an empty folder or signed off, and it is not part of
-  release 1.2.
+  to 137.6 ps. (4) The buffers placed after the skew step (commit
+  dfa6828), released in 1.3: the last stage ended at setup +56.7 ps and
+  hold +9.1 ps, and sign-off gave hold +6.3 ps, as did the flat check at
+  FF, with the skew at SS down from 93.0 to 85.5 ps.
 
 ## Known weaknesses
 
@@ -145,16 +144,17 @@ The attempts on the three missed targets (the records of runs r19 and r20):
 - The tiles' Liberty views hold scalar setup and hold values and one
   clock-to-output table for the early and the late path, written from the
   max analysis. Each setup and hold value carries the derates and, for
-  setup, the 160 ps slew limit; away from the drain chain the views err
-  on the safe side at setup and are optimistic by 9.3 ps of hold at most
-  (r18). On the drain chain the launch arc makes them optimistic for hold
-  by up to 15.6 ps at SS on r19's build, and the tiles' views are written
-  at 20 ps of clock slew where the top delivers up to 47.7 ps (record of run r19,
-  section 5). `make compare-abstract` reads a
-  port's slack as the pin's property, which can carry another path's
-  reconvergence credit, so its chain-port figures (29.2 ps of setup, 19.5
-  and 14.8 ps of hold on r19) are not path slacks. The flat check times
-  those paths as built.
+  setup, the 160 ps slew limit. On release 1.3, with a port's slack taken
+  from the worst path through it (`make compare-abstract` since commit
+  a1f36b5, after the release commit), the views are optimistic at setup
+  by at most 6.2 ps (`scan_out`) and 1.3 ps elsewhere, and for hold on
+  the drain chain by up to 19.7 ps at SS and 11.5 ps at FF, from the
+  single clock-to-output arc, and by 21.1 ps on a scan input (record of
+  run r21, section 5). The release's own comparison, which read the pins'
+  slack property, gave 29.2 ps of setup on the chain, which was another
+  path's reconvergence credit. The tiles' views are written at 20 ps of clock slew where the
+  top delivers up to 47.7 ps (record of run r19, section 5). The flat
+  check times those paths as built.
 - With equal inputs and thread counts, a build from empty of c2d4241 on
   another machine matched this one up to the top's tree and differed from
   its global route on (setup -0.6 against -6.4 ps there); its last stage
@@ -173,11 +173,11 @@ The attempts on the three missed targets (the records of runs r19 and r20):
   in a new session. After `DRT-1231` this was seen to finish on r16's
   database; after `DRT-0206` it was started on a trial and stopped by hand
   before its route ended. Neither stop occurred in r18.
-- The top's hold margin is small: +3.3 ps at sign-off and flat at FF in
-  release 1.2 (r18: +5.1 ps), on a scan hop into a drain-sequencer
-  register whose clock the last stage's outlier buffer delays after the
-  stage's hold repair (record of run r20, section 3).
-  Setup has +53.2 ps at sign-off and flat at SS.
+- The top's hold margin is +6.3 ps at sign-off and flat at FF in release
+  1.3, 1.3 ps above the specification's +5 ps (release 1.2: +3.3 ps).
+  Setup has +56.7 ps at sign-off and flat at SS.
+- `make regress` runs every bench run on the RTL at seeds 1 to 10; the
+  gate-level simulations of sign-off run the design files' seed 1 only.
 - The tile keeps a shared tie cell for its constant inputs (it is signed
   off with it); only the top gives each load its own.
 - The last stage's copy of a clock gate's enable logic is a local repair
@@ -199,16 +199,17 @@ The attempts on the three missed targets (the records of runs r19 and r20):
   early one at FF, ratios read on the routed r13 top. Each estimate errs
   low, so a register is delayed rather than missed; the flat check
   measures the result.
-- In release 1.2 the top holds 29,348 placed cells, 1,934 of them hold
-  buffers (539 on input port nets), and the unit 355,396, 4.5% over the
-  requirement's figure of about 340,000 (release 1.1: 29,617 with 2,130,
-  and 374,913).
-- In release 1.2 the top's register tree spreads its registers over
-  103 ps at SS (late) after routing, against 34 ps at its tree stage, and
-  the tree builder adds 364 dummy loads to the top's trees (record of run r19,
-  section 8). The trials of run r20 found the
-  global route's latency table close to the routed one, but the flow
-  writes that table only in those trials' scratch folders.
+- In release 1.3 the top holds 29,361 placed cells, 1,945 of them hold
+  buffers (539 on input port nets), and the unit 355,409, 4.5% over the
+  requirement's figure of about 340,000 (release 1.2: 29,348 with 1,934,
+  and 355,396).
+- The registers of both levels spread over 98.9 ps at SS (late, latency
+  table of the routed top) in release 1.3, against 59.3 ps on the tree
+  stage's table and 75.8 ps on the global route's, and the tree builder
+  adds 364 dummy loads to the top's trees (record of run r19, section 8).
+  The flow writes the global route's table since release 1.3. It comes
+  closer to the routed spread than the tree stage's, but is still 23 ps
+  short of it at SS.
 
 ## Use
 
@@ -258,6 +259,25 @@ build carried through several commits gives what a build from an empty
 folder gives.
 
 ## Releases
+
+### Release 1.3
+
+Release 1.3 is commit 1830e2a, signed off in run r21 (record of run r21,
+section 4): release 1.2's RTL and clock trees, with the buffers for
+outlying clock pins placed after the closing stage's skew step, the bench
+passing at every seed, and the latency table written at global route. In
+a clone whose build folder started empty, `make signoff` ran once, at 8
+threads and without a stop, and ended `12 passed, 0 failed` in 167
+minutes, `make regress` among its steps (110 runs passed). `signoff run
+--release` passed on both levels, each in its own folder:
+
+    SIGNOFF PASS opu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS opu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+`make handoff` and `make handoff-readback` passed in both modes (func and
+shift). The top's figures were then recorded in a sign-off run of their
+own. Open at the release: no row in `signoff/pending`; the two
+missed targets of the clock-tree work and the known weaknesses above.
 
 ### Release 1.2
 
