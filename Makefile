@@ -13,6 +13,7 @@ SIGNOFF_OUT := build/signoff_runs
 include flow/flow.mk
 include scripts/checks.mk
 include tb/sim_checks.mk
+include eco/eco1.mk
 
 # ======================================================================
 # Model and vectors
@@ -165,15 +166,19 @@ handoff-readback-selftest:
 # Full sign-off
 # ======================================================================
 # Both levels to GDS and hand-off views, the tile first, then the
-# command on each level and the project's own checks. Every step runs,
-# and the target fails if any step failed.
+# command on each level and the project's own checks, then ECO 1 on the
+# release's routed top with its own sign-off and checks. Every step
+# runs, and the target fails if any step failed.
 
 PROJECT_CHECKS := check-targets check-ir check-flat-timing compare-abstract \
                   check-scan-tile check-scan-top check-xprop regress
 FINAL_DATABASES := SIM_TILE_DB=build/flow/opu_tile/final.odb \
                    SIM_TOP_DB=build/flow/opu_top/final.odb
+ECO1_CHECKS_STEPS := check-targets-eco1 check-ir-eco1 check-flat-timing-eco1 check-scan-top-eco1 \
+                     check-xprop-eco1 regress-eco1
 SIGNOFF_STEPS  := opu_tile-views signoff-tile opu_top-views signoff-top \
-                  $(PROJECT_CHECKS)
+                  $(PROJECT_CHECKS) \
+                  opu_top_eco1-views signoff-top-eco1 $(ECO1_CHECKS_STEPS)
 
 .PHONY: signoff signoff-tile signoff-top
 
@@ -217,7 +222,9 @@ check-records:
 # Continuous integration
 # ======================================================================
 
-CI_STEPS := model-test check-records regress function-top function-tile mutants-top coverage-top coverage-tile \
+# The frozen top's mutants and coverage are left to make signoff, and CI
+# runs those of the patched copy (eco1-function)
+CI_STEPS := model-test check-records regress function-top function-tile eco1-function coverage-tile \
             opu_tile-place early-tile opu_tile-check check-scan-tile \
             opu_top-synth early-top
 
@@ -247,6 +254,8 @@ help:
 	@echo "make ci                 checks run on every landing"
 	@echo "make model-test         reference model unit tests"
 	@echo "make regress            every bench run on the RTL at seeds 1 to 10"
+	@echo "make eco1-source        the patched copy of ECO 1 in build/eco1/src"
+	@echo "make opu_top_eco1-gds   ECO 1 on the release's routed top, to GDS"
 	@echo "make function-top       lock, design and bench checks of the top"
 	@echo "make opu_tile-place     tile through detailed placement"
 	@echo "make opu_top-place      top through detailed placement"
