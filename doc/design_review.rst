@@ -229,3 +229,115 @@ given below with the case that justifies it.
        the order the phase gives. The schedule stays free of bank
        collisions for any start (specification section 4.3).
      - run ``short``
+
+4. Review of ECO 1
+==================
+
+ECO 1 adds the status counter OVERFLOWS at APB offset 0x020 as a functional
+change on the routed top of release 1.3. Its plan was reviewed once, against
+the requirements, the architecture plan and release 1.3's files, by a reviewer
+who had no part in it, and was then corrected. A start cell or start net below
+is one of release 1.3's routed top, against which ``frozen`` compares the
+changed layout. The findings are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The counter's clock gate, an ICGx1 hung below a register leaf,
+       drives 32 SDFHx1 clock pins with about 135 to 175 ps of rise slew
+       at TT against the 60 ps limit. Below a leaf whose registers are
+       already balanced it adds about 150 ps at SS, so the new registers
+       arrive near 550 ps against 369.7 to 455.2 ps for the others, about
+       180 ps of skew against 100 ps.
+     - serious
+     - ``u_overflow_gate`` hangs on the net that drives an existing
+       counter gate's clock pin, after that gate's delay buffers, with one
+       buffer level below it as that gate has. The ECO reports the new
+       registers' insertion and slew at each corner before routing.
+     - the ECO's clock report before routing
+       (``build/flow/opu_top_eco1/reports/eco_clocks_{slow,fast,typical}.rpt``,
+       written by ``eco/eco1_clocks.tcl``), sign-off ``clocks`` of
+       ``opu_top_eco1``, and the skew of ``make check-flat-timing-eco1``
+   * - E2
+     - ``nets_rerouted`` counts every net whose wiring differs, new nets
+       included. About 400 to 600 new nets and about 380 start nets whose
+       pins change (128 from a rebuilt 5:1 status mux, about 200 from lane
+       flag cones rebuilt from their registers, about 55 on the APB side)
+       give 800 to 1,000 against a target of 300.
+     - serious
+     - A changed cone stops at an existing net that ``equiv`` proves, so
+       the 4:1 status mux stays and a 2:1 mux follows it. The counts on
+       the patched synthesis are stated before layout, and the target is
+       900.
+     - the counts on the patched synthesis in the specification's section
+       on ECO 1, and the ``frozen`` figures against the targets in
+       ``signoff/opu_top_eco1.toml``
+   * - E3
+     - Fill has no signal pins, so its removal is no change, and an
+       ``except`` entry that matches no change fails ``frozen``. With the
+       removed fill listed, the ECO could not pass.
+     - serious
+     - Only removed start cells with signal pins are listed under
+       ``except``, with the table's one reason.
+     - ``frozen``, which must pass with only the removed dead gates under
+       ``except``
+   * - E4
+     - A change to the ECO's bench patch that no longer exercises the
+       counter's reset clear passes CI, and fails hours later in ``make
+       signoff``.
+     - moderate
+     - CI runs the lock, design, bench, mutants and coverage of the
+       patched copy. The frozen top's mutants and coverage move to ``make
+       signoff``.
+     - ``.ci/run``, which runs ``make eco1-function`` (lock, design,
+       bench, mutants and coverage of the patched copy)
+   * - E5
+     - Accumulate mode with +infinity stored from an earlier overflow, and
+       a promotion whose scaling overflows to +infinity. One reading of
+       the rule (a finite result overflowed) counts the write-back, and
+       the other (an infinity from the stored value) does not.
+     - minor
+     - A write-back counts when its promotion's scaling or addition
+       overflowed and the value written is infinity (specification
+       section 2.5).
+     - run ``overflows`` and the scenario ``overflow`` of run
+       ``scenario``, with both signs, against the model
+   * - E6
+     - The enable of ``u_status_hold_gate`` changes once 0x020 is a
+       counter. With only register cones copied, a read of 0x020 right
+       after one of 0x014 keeps index 1 and returns HOLDS.
+     - minor
+     - The cones of changed clock-gate enables are copied from the
+       patched synthesis, as the register cones are.
+     - ``equiv`` of ``opu_top_eco1``, and the reads of 0x014 then 0x020
+       in run ``overflows``
+   * - E7
+     - Setup repair resizes a start driver. If the cell is LOCKED, it then
+       overlaps its neighbour. If it is PLACED, it moves and the
+       ``placement`` item of ``frozen`` fails.
+     - minor
+     - Start cells are ``dont_touch`` in the ECO's repairs. Buffers may
+       go on start nets.
+     - the ``dont_touch`` start cells of ``eco/eco1_route.tcl``, whose
+       stage stops if a start cell was resized or moved, and
+       ``cells_moved`` 0 in ``frozen``
+   * - E8
+     - With four lanes overflowing every cycle, OVERFLOWS rises by 4 a
+       cycle, and the bench cannot see the cycle in which the request
+       reaches the core domain. A check that allows one count before or
+       after fails correct RTL.
+     - minor
+     - Each read is checked inside the window from the count at its
+       request to the count at its completion, as for the other counters
+       (interface document, section 4.3).
+     - the bench's window check on every read of OVERFLOWS
+
+A ninth finding, on how the plan worded what is locked, was corrected in the
+plan's text, and no test follows from it.

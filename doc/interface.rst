@@ -144,7 +144,12 @@ Offset  Name         Type  Reset     Fields
                                      ``op_ready`` low
 0x018   PROMOTIONS   RO    0         accepted interval ends
 0x01C   READS        RO    0         accepted read-out requests
+0x020   OVERFLOWS    RO    0         write-backs that overflowed to infinity
 ======  ===========  ====  ========  ==========================================
+
+OVERFLOWS is added by ECO 1 (release 1.4) and counts by the rule of the
+specification (section 2.5). Release 1.3 answers 0x020 as an unlisted offset.
+In both releases 0x024 to 0xFFC are unlisted.
 
 The access times are given below, in ``apb_clk`` cycles of the access phase.
 
@@ -161,9 +166,9 @@ read of a counter                             once the value is back
                                               (about 4 cycles)
 ============================================  ===============================
 
-The counters are 32 bits wide, wrap, and are cleared by the core reset. They
-read as 0 in the APB reset's default state only because the core reset clears
-them, since the APB reset does not.
+The five counters, OVERFLOWS among them, are 32 bits wide, wrap, and are
+cleared by the core reset. They read as 0 in the APB reset's default state only
+because the core reset clears them, since the APB reset does not.
 
 4. Outcomes where requests meet
 ===============================
@@ -211,6 +216,15 @@ A counter read returns the counter's value in the cycle in which the request
 reaches the core domain. Events in the same cycle may or may not be counted.
 A read completes with ``apb_pslverr`` if the core domain was in reset when the
 request arrived.
+
+That cycle is not seen at the ports, so a read is correct when its value lies
+in a window between two counts: that of every event surely counted when the
+read was requested, and that of every event that may have been counted by the
+time it completes. The window matters most for OVERFLOWS, which the four lanes can
+raise by up to four in one cycle. A write-back in cycle w is counted in
+OVERFLOWS from cycle w+1, and the write-backs of an interval whose last
+operation was accepted in cycle n fall in cycles n+19 to n+82 (the store writes
+of specification section 4.2).
 
 4.4 Ports during and after a reset
 ----------------------------------

@@ -125,6 +125,67 @@ L = 1024, SA = 1, SB = 1, W = +0          +0 (flushed, 2^-252)
 L = 1024, SA = 254, SB = 254, W = +0      0x7F800000 (infinity)
 ========================================  ==========================
 
+2.5 Overflow count
+------------------
+
+The status counter OVERFLOWS (section 6.2) counts one for each element that a
+lane writes back into the store as infinity because its promotion overflowed.
+The promotion overflowed when step 3 turned the scaled value V into infinity,
+or, in accumulate mode, when step 3 turned the rounded sum V + W into infinity.
+A write-back of NaN does not count, and neither does an infinity that is only
+carried from W.
+
+The cases at the edges of the rule are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 30 10
+
+   * - Case
+     - Value written
+     - Count
+   * - V overflows, overwrite mode
+     - infinity of the sign of V
+     - 1
+   * - V overflows, accumulate mode, W finite (zero and subnormal included)
+     - infinity of the sign of V
+     - 1
+   * - V overflows, accumulate mode, W infinity of the same sign
+     - that infinity
+     - 1
+   * - V overflows, accumulate mode, W infinity of the other sign
+     - canonical NaN
+     - 0
+   * - V overflows, accumulate mode, W NaN
+     - canonical NaN
+     - 0
+   * - NaN flag of the cell set, or SA[i] or SB[j] 0xFF, whatever the
+       exponent
+     - canonical NaN
+     - 0
+   * - V finite, accumulate mode, V + W rounds above the largest finite
+       value
+     - infinity of the sign of the sum
+     - 1
+   * - accumulate mode, V + W rounds to exactly the largest finite
+       value (0x7F7FFFFF or 0xFF7FFFFF)
+     - that value
+     - 0
+   * - V finite, accumulate mode, W infinity
+     - W
+     - 0
+   * - V flushed to zero (step 3), any W
+     - as step 4 or 5 gives
+     - 0
+   * - L = 0
+     - +0, or as step 4 gives
+     - 0
+
+The store is not cleared by a reset, so an element not written since power-up
+holds an undefined W. The value written into it in accumulate mode, and so its
+count, are then undefined, and a checker must accept 0 or 1 for that
+write-back.
+
 3. Interfaces
 =============
 
@@ -339,13 +400,15 @@ are done.
 6.2 Status counters
 -------------------
 
-Four 32-bit counters in the core domain count accepted operations, cycles in
-which ``op_valid`` is high and ``op_ready`` low, accepted interval ends, and
-accepted read-out requests. They wrap, and are cleared by the core reset. A
-read of a counter sends a request to the core domain by a toggle handshake,
-which returns the counter's value in the cycle that it arrives. ``apb_pready``
-stays low until the value is back. A counter read while the core domain is in
-reset completes with ``apb_pslverr``.
+Five 32-bit counters in the core domain count accepted operations, cycles in
+which ``op_valid`` is high and ``op_ready`` low, accepted interval ends,
+accepted read-out requests, and write-backs that overflowed to infinity. The
+last, OVERFLOWS, is added by ECO 1 and counts by the rule of section 2.5. The
+counters wrap, and are cleared by the core reset. A read of a counter sends a
+request to the core domain by a toggle handshake, which returns the counter's
+value in the cycle that it arrives. ``apb_pready`` stays low until the value is
+back. A counter read while the core domain is in reset completes with
+``apb_pslverr``.
 
 6.3 Resets
 ----------
@@ -728,3 +791,147 @@ File                  Change                               Reason in run r10
 
 Neither changes the behaviour at the ports in functional mode. The bench,
 mutants and coverage were run again on the changed RTL.
+
+11. ECO 1: overflow counter
+===========================
+
+Release 1.3 is frozen: its RTL, bench, vectors, model, constraints and flow
+scripts stay as they are, so that make rebuilds its routed top. ECO 1 adds
+OVERFLOWS (section 2.5, register 0x020) as a functional change of that routed
+top. The RTL, model, bench and vector changes are patches in ``eco/``, which
+make applies to a copy of the frozen files under ``build/eco1/src``. The
+patched RTL is synthesized with the release's script and settings, and that
+netlist is the reference against which ``equiv`` proves the changed layout.
+The tiles are not changed.
+
+11.1 RTL change
+---------------
+
+The patch changes five files of the top, listed below.
+
+=====================  =====================================================
+File                   Change
+=====================  =====================================================
+``opu_lane.sv``        the stage-4 overflow of the scaled value, masked by
+                       the NaN and infinity-clash conditions, is carried two
+                       stages and joined with the far-path overflow, masked
+                       by the special and near-path conditions, into
+                       ``out_overflow``, registered with ``out_value``
+``opu_top.sv``         ``count_overflow`` is the four lanes' flags while
+                       ``lane_done[0]`` marks a write-back
+``opu_control.sv``     passes ``count_overflow`` and the 3-bit status index
+``opu_core_ctrl.sv``   32-bit ``overflow_count`` behind its own clock gate
+                       ``u_overflow_gate``, raised by the number of flags set;
+                       ``status_value`` takes it when the index's bit 2 is set
+                       and the release's 4:1 counter select otherwise
+``opu_apb.sv``         0x020 is a counter read; the status index is
+                       {``apb_paddr[5]``, ``apb_paddr[3:2]``}
+=====================  =====================================================
+
+11.2 Changed cones
+------------------
+
+``eco/eco1_plan.py`` compares the patched synthesis with the release's routed
+netlist register by register. Both are simulated on 4,096 random words that
+are equal on every register output, port and macro output of the same name. A
+register input or clock-gate enable whose word differs has changed. One whose
+words agree is proved equal, by every assignment of its support where the two
+supports are the same and hold at most 16 leaves, and by z3 otherwise. A pair
+that z3 leaves undecided counts as changed. The words alone would miss the APB
+changes, which show only when the 10-bit word address equals 0x008.
+
+Each changed or new endpoint's cone is copied from the patched netlist back to
+the first nets that equal a routed net by the same test; those nets are
+reused, and a net driven by logic is preferred to one behind a buffer or a
+port. A changed input that equals its old net while a new register holds one
+value, and another register's output while it holds the other, keeps its old
+cone behind a 2:1 select. The release's 4:1 counter select of each
+``status_value`` bit stays so, behind one NOR2 and one AO21 that the status
+index's bit 2 drives. Without that step the copy rebuilds the 5:1 select in
+268 cells.
+
+The counts on the patched synthesis, before any layout work, are given below
+(``reports/plan.rpt`` of the ECO's build).
+
+=======================================  ======================================
+Item                                     Count
+=======================================  ======================================
+changed endpoints                        38: ``status_value`` (32), the APB's
+                                         ``apb_pready``, ``apb_pslverr``,
+                                         ``read_waiting``, ``status_busy``,
+                                         ``status_request`` and the enable of
+                                         ``u_status_hold_gate``
+new endpoints                            46: 45 registers and
+                                         ``u_overflow_gate``
+cells copied                             240, 64 of them the status selects
+new nets                                 286
+start nets that gain a load              148
+start nets that lose a load              38
+=======================================  ======================================
+
+11.3 Layout change
+------------------
+
+The change is made in the release's routed database in these steps, each
+saving a database of its own.
+
+1. ``eco/eco1_netlist.py`` takes out the fill, creates the copied cells, the
+   new registers as scan flops of the same drive, and the new gate, joins the
+   changed endpoints to their new inputs, and removes the gates that are left
+   without a load. Each new cell is placed at the mean of its connections,
+   settled over a few passes among the new cells.
+2. The new gate hangs on the clock net of ``g_counter[0].u_gate``, after that
+   net's buffers, with a root buffer and four leaf buffers below it as that
+   gate has, each leaf driving eight of the 32 registers. A new register on an
+   existing gate takes the leaf net of the gate's tree that is nearest to it,
+   and a register more than 10 um from that leaf's nearest flop is placed
+   beside that flop, so that the leaf keeps its length and slew.
+3. Each new register joins the chain of its clock after the nearest chain
+   flop that is followed by another chain flop, so every chain still shifts
+   from end to end.
+4. ``eco/eco1_place.tcl`` legalizes the new cells with every start cell
+   LOCKED, and ``eco/eco1_clocks.tcl`` reports the new registers' clock
+   arrival at SS and FF and their clock-pin slew at TT before anything is
+   routed, one corner a session, with every wire estimated from placement.
+5. ``eco/eco1_route.tcl`` repairs slew, setup and hold with every start cell
+   dont_touch, so that buffers may go on start nets but no start cell is
+   resized or moved. Hold repair only inserts buffers, and stops when one
+   would stand ahead of a dont_touch load, so the start cells are free for it
+   alone, and the stage stops if any start cell has then changed. The new
+   and changed nets are routed again, and every other wire stays. It runs
+   twice: on the placed change with the release's parasitics, where the new
+   nets have no wires, and again on the routed and extracted change. A route
+   that stops at a pin (DRT-1231, DRT-0206) goes on in a new session, as the
+   release's last stage does.
+6. The release's last stage script then places the fill and writes the
+   database, netlist, parasitics and constraints; the GDS and the views are
+   written by the release's scripts.
+
+11.4 Frozen layout and targets
+------------------------------
+
+The ECO's sign-off configuration holds the release's routed top as the start
+of its ``frozen`` check, with the ports, placement, pin shapes, pin order and
+outline kept. The gates that the changed cones left without a load are listed
+under ``except`` with one reason. Fill has no signal pins and is not listed.
+
+The targets of the ECO and their derivation are given below.
+
+======================  ============  =============================================
+Item                    Target        Derivation
+======================  ============  =============================================
+``cells_moved``         0             every start cell is locked or dont_touch
+``cells_removed``       dead gates    only gates of the changed cones
+``cells_added``         600 or fewer  291 cells of the change (240 copied, 45
+                                      registers, the gate and five clock
+                                      buffers), with room for repair buffers
+``nets_rerouted``       900 or fewer  about 290 new nets and 190 start nets whose
+                                      pins change, with room for repairs and the
+                                      nets of cells beside a stopped route
+setup                   +30 ps        the release's closing margin, at SS, at
+                                      sign-off and in the flat check
+hold                    +5 ps         the release's target, at SS and FF
+skew                    +3 ps         over release 1.3's 85.5 ps at SS and
+                                      73.0 ps at FF
+workload power          +1%           over release 1.3's 121.76 mW at TT
+======================  ============  =============================================

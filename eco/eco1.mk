@@ -100,8 +100,10 @@ endef
 $(eval $(call eco1_key,plan,$(ECO1_FLOW)/synth.key $(ECO1_RELEASE)/final.key eco/eco1_plan.py tb/scan/cell_models.py))
 $(eval $(call eco1_key,eco_netlist,$(ECO1_FLOW)/plan.key eco/eco1_netlist.py))
 $(eval $(call eco1_key,eco_place,$(ECO1_FLOW)/eco_netlist.key eco/eco1_place.tcl eco/eco1_clocks.tcl flow/scripts/setup.tcl))
-$(eval $(call eco1_key,touch,$(ECO1_FLOW)/eco_place.key eco/eco1_route.tcl flow/scripts/routed_eco.tcl \
-  flow/scripts/route_settings.tcl flow/scripts/touch_route.tcl flow/scripts/extract.tcl))
+ECO1_ROUTE_SCRIPTS := eco/eco1_route.tcl flow/scripts/routed_eco.tcl flow/scripts/route_settings.tcl \
+                      flow/scripts/touch_route.tcl flow/scripts/extract.tcl
+$(eval $(call eco1_key,route/touch,$(ECO1_FLOW)/eco_place.key $(ECO1_ROUTE_SCRIPTS)))
+$(eval $(call eco1_key,touch,$(ECO1_FLOW)/route/touch.key))
 $(eval $(call eco1_key,final,$(ECO1_FLOW)/touch.key flow/scripts/final.tcl flow/scripts/extract.tcl flow/scripts/latency.tcl))
 
 # Cones of the change, from the patched synthesis and the routed netlist
@@ -130,10 +132,20 @@ $(ECO1_FLOW)/eco_place.odb: $(ECO1_FLOW)/eco_place.key | $(ECO1_FLOW)/eco_netlis
 	  sed -n '/^corner/,$$p' $(ECO1_FLOW)/logs/eco_clocks_$$corner.log; \
 	done
 
-# Repair and route; the log's name is the one that the continuation of a
-# stopped route reads
-$(ECO1_FLOW)/touch.odb: $(ECO1_FLOW)/touch.key | $(ECO1_FLOW)/eco_place.odb $(ECO1_RELEASE)/final.spef
-	$(call eco1_openroad,eco/eco1_route.tcl,touch,RELEASE_SPEF=$(ECO1_RELEASE)/final.spef)
+# Repair and route in two rounds: on the placed change, in route/, then
+# on the routed and extracted one. Each round's log is its folder's
+# logs/touch.log, which the continuation of a stopped route reads.
+ECO1_ROUND = @mkdir -p $(1)/logs $(1)/reports && echo "openroad opu_top_eco1 $(2)" && \
+  $(ECO1_ENV) BUILD=$(1) START_CELLS=$(ECO1_FLOW)/eco_netlist_start_cells.txt $(3) \
+  $(OPENROAD_BIN) -no_init -no_splash -exit -threads $(FLOW_THREADS) eco/eco1_route.tcl \
+  > $(1)/logs/touch.log 2>&1 || { tail -30 $(1)/logs/touch.log; exit 1; }
+
+$(ECO1_FLOW)/route/touch.odb: $(ECO1_FLOW)/route/touch.key | $(ECO1_FLOW)/eco_place.odb $(ECO1_RELEASE)/final.spef
+	$(call ECO1_ROUND,$(ECO1_FLOW)/route,route,PLACED=../eco_place \
+	  CHANGED_NETS=$(ECO1_FLOW)/eco_netlist_nets.txt RELEASE_SPEF=$(ECO1_RELEASE)/final.spef)
+
+$(ECO1_FLOW)/touch.odb: $(ECO1_FLOW)/touch.key | $(ECO1_FLOW)/route/touch.odb
+	$(call ECO1_ROUND,$(ECO1_FLOW),close,ROUTED=route/touch)
 
 # Fill, final database, netlist, parasitics and constraints, by the
 # release's own last stage
@@ -160,7 +172,19 @@ $(ECO1_FLOW)/abstract/opu_top.lef: $(ECO1_FLOW)/abstract/abstract.key | $(ECO1_F
 	    || { tail -30 $(ECO1_FLOW)/logs/abstract_$$corner.log; exit 1; }; \
 	done
 
-.PHONY: opu_top_eco1-route opu_top_eco1-gds opu_top_eco1-abstract
+# The changed top with its new cells marked and its worst new path, whole
+# and framed on the change
+$(ECO1_FLOW)/eco1_top.png: $(ECO1_FLOW)/final.key eco/eco1_picture.tcl flow/scripts/picture.py | $(ECO1_FLOW)/final.odb
+	@for frame in top:"" changes:changes; do \
+	  $(ECO1_ENV) TABLE=$(ECO1_FLOW)/picture_$${frame%%:*}.tsv WINDOW=$${frame#*:} \
+	    $(OPENROAD_BIN) -no_init -no_splash -exit -threads 4 eco/eco1_picture.tcl \
+	    > $(ECO1_FLOW)/logs/picture_$${frame%%:*}.log 2>&1 || { tail -5 $(ECO1_FLOW)/logs/picture_$${frame%%:*}.log; exit 1; }; \
+	  grep '^picture:' $(ECO1_FLOW)/logs/picture_$${frame%%:*}.log; \
+	  $(PYTHON_EXE) flow/scripts/picture.py $(ECO1_FLOW)/picture_$${frame%%:*}.tsv $(ECO1_FLOW)/eco1_$${frame%%:*}.png; \
+	done
+
+.PHONY: opu_top_eco1-route opu_top_eco1-gds opu_top_eco1-abstract opu_top_eco1-picture
+opu_top_eco1-picture: $(ECO1_FLOW)/eco1_top.png
 opu_top_eco1-route: $(ECO1_FLOW)/touch.odb
 opu_top_eco1-gds: $(ECO1_FLOW)/final.gds
 opu_top_eco1-abstract: $(ECO1_FLOW)/abstract/opu_top.lef

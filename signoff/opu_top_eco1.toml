@@ -17,11 +17,29 @@ gds   = "build/flow/opu_top_eco1/final.gds"
 # ----------------------------------------------------------------------
 # Frozen release layout
 # ----------------------------------------------------------------------
+# The gates that ECO 1's changed cones left without a load, as
+# eco/eco1_netlist.py removed them (reports/eco_netlist.rpt of its build)
 
 [frozen]
 start  = "build/flow/opu_top/final.odb"
 keep   = ["ports", "placement", "pins", "pin_order", "outline"]
-except = []
+except = [
+  "_19030_",
+  "_19031_",
+  "_19036_",
+  "_19037_",
+  "_36003_",
+  "_36004_",
+  "_36005_",
+  "_36006_",
+  "_36007_",
+  "_36008_",
+  "_36010_",
+  "_36011_",
+  "_36012_",
+  "_36013_",
+  "_36014_",
+]
 reason = "gates left without a load by the changed cones are removed"
 
 # ----------------------------------------------------------------------
