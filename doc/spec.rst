@@ -878,8 +878,11 @@ saving a database of its own.
 1. ``eco/eco1_netlist.py`` takes out the fill, creates the copied cells, the
    new registers as scan flops of the same drive, and the new gate, joins the
    changed endpoints to their new inputs, and removes the gates that are left
-   without a load. Each new cell is placed at the mean of its connections,
-   settled over a few passes among the new cells.
+   without a load. A start net that takes eight new loads or more drives
+   them through a BUFx4 of their own (the core reset's net, with the
+   counter's 33), so that a slew repair need not buffer its start loads,
+   which are dont_touch. Each new cell is placed at the mean of its
+   connections, settled over a few passes among the new cells.
 2. The new gate hangs on the clock net of ``g_counter[0].u_gate``, after that
    net's buffers, with a root buffer and four leaf buffers below it as that
    gate has, each leaf driving eight of the 32 registers. A new register on an
@@ -898,7 +901,9 @@ saving a database of its own.
    resized or moved. Hold repair only inserts buffers, and stops when one
    would stand ahead of a dont_touch load, so the start cells are free for it
    alone, and the stage stops if any start cell has then changed. The new
-   and changed nets are routed again, and every other wire stays. It runs
+   and changed nets are made again under their own names after the
+   incremental global route has started, so that it routes them, and they
+   are routed again while every other wire stays. It runs
    twice: on the placed change with the release's parasitics, where the new
    nets have no wires, and again on the routed and extracted change. A route
    that stops at a pin (DRT-1231, DRT-0206) goes on in a new session, as the
@@ -922,9 +927,10 @@ Item                    Target        Derivation
 ======================  ============  =============================================
 ``cells_moved``         0             every start cell is locked or dont_touch
 ``cells_removed``       dead gates    only gates of the changed cones
-``cells_added``         600 or fewer  291 cells of the change (240 copied, 45
-                                      registers, the gate and five clock
-                                      buffers), with room for repair buffers
+``cells_added``         600 or fewer  292 cells of the change (240 copied, 45
+                                      registers, the gate, five clock buffers
+                                      and one fanout buffer), with room for
+                                      repair buffers
 ``nets_rerouted``       900 or fewer  about 290 new nets and 190 start nets whose
                                       pins change, with room for repairs and the
                                       nets of cells beside a stopped route

@@ -49,26 +49,40 @@ foreach net [$block getNets] {
 source flow/scripts/route_settings.tcl
 global_route -start_incremental
 
-# The incremental global route routes the nets that change after its
-# start, but the change was made in an earlier session, so each new or
-# changed net's pins are joined again here. Without it the first trial
-# routed 12 of the 292 new nets, and LVS found the rest open.
+# The incremental global route routes the nets that are created or
+# changed after its start, and the change was made in an earlier session,
+# so each new or changed net is made again here under its own name, with
+# its pins, type, rule and flags. Joining the pins again was not enough:
+# the global route then took only the repairs' 41 nets, the detailed route
+# had no guides for 280 of the 292 new nets, and LVS found them open.
 if {[info exists ::env(CHANGED_NETS)]} {
+  set remade 0
   foreach name [read_names $::env(CHANGED_NETS)] {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "$::env(CHANGED_NETS): no net $name" }
+    if {[llength [$net getBTerms]]} { error "$name: a port's net is not remade" }
+    set terms [$net getITerms]
+    set type  [$net getSigType]
+    set rule  [$net getNonDefaultRule]
     set held_net [$net isDoNotTouch]
     $net setDoNotTouch 0
-    foreach term [$net getITerms] {
+    $net rename "${name}_before_eco"
+    set fresh [odb::dbNet_create $block $name]
+    $fresh setSigType $type
+    if {$rule ne "NULL"} { $fresh setNonDefaultRule $rule }
+    foreach term $terms {
       set inst [$term getInst]
       set held_inst [$inst isDoNotTouch]
       $inst setDoNotTouch 0
       $term disconnect
-      $term connect $net
+      $term connect $fresh
       $inst setDoNotTouch $held_inst
     }
-    $net setDoNotTouch $held_net
+    odb::dbNet_destroy $net
+    $fresh setDoNotTouch $held_net
+    incr remade
   }
+  puts "eco route: $remade new and changed nets made again for the global route"
 }
 
 # ----------------------------------------------------------------------
@@ -105,8 +119,14 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_goal} {
     puts "hold repair stopped: $message"
   }
   set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+  # On the routed change this pass can stop on a net whose global route
+  # misses a new buffer's pin (RSZ-0074 on _12037_ after two hold buffers
+  # in the second round), which leaves the slew to the report below and
+  # to sign-off
   foreach inst $held { $inst setDoNotTouch 1 }
-  repair_design -slew_margin 10 -cap_margin 10
+  if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+    puts "slew repair after hold stopped: $message"
+  }
   foreach inst $held { $inst setDoNotTouch 0 }
 }
 legalize_changes $before
