@@ -65,6 +65,17 @@ reads them.
 The SRAM's LEF and Liberty are taken from the kit
 (``$FLOW_HOME/platforms/asap7``) and are not part of the hand-off.
 
+The top after ECO 1, which adds the register OVERFLOWS (specification,
+section 11), has views of its own. ``make opu_top_eco1-views`` writes them
+into ``build/handoff_eco1/opu_top/`` under the same names as the table
+above, with the tile's release 1.3 views beside them in
+``build/handoff_eco1/opu_tile/``, and ``make eco1-handoff-readback`` reads
+them back in both modes. The changed top keeps release 1.3's outline, pins,
+pin order and every placed cell of release 1.3 but the @@REMOVED@@ gates
+that the change left without a load, so its LEF equals release 1.3's in
+every pin. Its timing views differ only where the new logic reaches a port
+register.
+
 2. Outline and pins
 ===================
 
@@ -395,7 +406,8 @@ while an interval is in flight in its section 4.2. Software need not write
 LENGTH and MODE again after a core reset, because the APB side then sends
 the whole configuration to the core domain again. An APB reset returns
 LENGTH and MODE to their reset values. The status counters are cleared by
-the core reset only.
+the core reset only. OVERFLOWS (0x020) exists only in the top after ECO 1;
+release 1.3 answers that offset with ``apb_pslverr``.
 
 8. Scan
 =======

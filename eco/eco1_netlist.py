@@ -126,6 +126,7 @@ class Editor:
             self.changed_nets.add(term.getNet().getName())
             self.open(term.getNet(), term.disconnect)
         self.open(net, lambda: term.connect(net))
+        self.changed_nets.add(net.getName())
 
     def open(self, net, action):
         """The closing stages left port nets dont_touch; a pin of the ECO
