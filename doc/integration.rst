@@ -71,7 +71,7 @@ into ``build/handoff_eco1/opu_top/`` under the same names as the table
 above, with the tile's release 1.3 views beside them in
 ``build/handoff_eco1/opu_tile/``, and ``make eco1-handoff-readback`` reads
 them back in both modes. The changed top keeps release 1.3's outline, pins,
-pin order and every placed cell of release 1.3 but the @@REMOVED@@ gates
+pin order and every placed cell of release 1.3 but the 15 gates
 that the change left without a load, so its LEF equals release 1.3's in
 every pin. Its timing views differ only where the new logic reaches a port
 register.
