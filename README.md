@@ -14,6 +14,18 @@ integration datasheet are in `doc/`.
 
 ## Status
 
+ECO 1 adds the status counter OVERFLOWS at APB offset 0x020, which
+counts the store write-backs that overflowed to infinity (specification,
+sections 2.5 and 11). It is made as a functional change of release 1.3's
+routed top, with release 1.3's RTL, bench, vectors, model, constraints
+and flow frozen (`signoff lock` passes), and is signed off as
+`opu_top_eco1` in run r22: 29 checks pass, among them `equiv` of the changed layout against the patched synthesis, `frozen` (no start cell moved, 15 dead gates removed), `lvs`, `drc` and `slack`, and the one goal that fails is the ECO's hold target: +4.6 ps at FF against +5 ps, so `opu_top_eco1` is not signed off and the item stands in `signoff/pending`. The flat check also finds the skew across the hierarchy 4.1 ps over release 1.3's at SS and 6.1 ps over at FF, against the ECO's allowance of 3 ps; both are first attempts. Release 1.4, the ECO built
+from an empty folder in one `make signoff`, has not been made yet; until
+it is, release 1.3 is the signed-off release and ECO 1 is signed off
+only in run r22's working folder, which started from run r21's build
+(record "Run r22: ECO 1, the overflow counter on release 1.3's routed
+top").
+
 Release 1.3 (commit 1830e2a) is signed off at both levels by run r21,
 built from an empty folder: `make signoff` ended with `SIGNOFF PASS` for
 the tile and the top and every project check passing, `make regress`
@@ -60,6 +72,27 @@ run that decided something in `runs/`.
 | DRC, LVS (traced), routing | clean | clean at both levels | r21, 1830e2a | met |
 | Coverage | 90% of lines and branches | top 99.8% of lines and 95% of branches, tile 100% and 93.75% | r21, 1830e2a | met |
 | Scan shift, four-state reset | every chain, no unknown control output | pass on both final netlists: the tile's 4 chains of 572 and the top's 17 chains, and the four-state check | r21, 1830e2a | met |
+
+## ECO 1 targets (run r22)
+
+The table gives the ECO's own targets (specification, section 11.4)
+against run r22, in the working folder at commit 698fa30. Where
+`signoff` reports the figure it is a goal of `signoff/opu_top_eco1.toml`;
+the others are the project's checks on the changed top.
+
+| Target | Specification | Measured | State |
+|---|---|---|---|
+| `cells_moved` | 0 | 0 | met |
+| `cells_removed` | only dead gates of the changed cones, listed under `except` | 15, the 15 listed gates | met |
+| `cells_added` | 600 or fewer | 314 (292 of the change, 22 from the repairs) | met |
+| `nets_rerouted`, new nets included | 900 or fewer | 854 | met |
+| Sign-off | `SIGNOFF PASS` for `opu_top_eco1`; release 1.3's levels still passing with r21's figures | `SIGNOFF FAIL`: 29 checks passed (equiv, rtl, frozen, lvs, drc, routing, slack, clocks, power, ir and the rest), the hold goal failed; the release levels were not signed off again (their files are r21's) | open: hold goal, listed in `signoff/pending` |
+| Setup at sign-off | +30 ps at SS, both modes | +54.1 ps (func), +1493.8 ps (shift) | met |
+| Hold at sign-off | +5 ps at SS and FF, both modes | +13.8 ps SS, +4.6 ps FF (both modes) | missed |
+| Flat timing | setup +30 ps at SS, hold +5 ps at SS and FF | setup +54.1 ps, hold +13.8 ps at SS, hold +4.6 ps at FF (project check) | hold at FF missed by 0.4 ps |
+| Skew across the hierarchy | 88.5 ps at SS, 76.0 ps at FF (release 1.3 + 3 ps) | 89.6 ps at SS (369.7 to 459.4 ps), 79.1 ps at FF (project check) | missed, first attempt |
+| Workload power at TT | 122.98 mW (release 1.3 + 1%) | 121.76 mW | met |
+| Bench on the patched copy | every run at seeds 1 to 10, 90% of lines and branches, every new mutant killed | 120 of 120 runs; lines 99.8%, branches 96.8%; no mutant drawn in the new code, 19 of 20 hand mutants caught | met but for one hand mutant judged equivalent |
 
 ## Clock trees (runs r19 to r21)
 
@@ -131,6 +164,26 @@ runs r19, r20 and r21):
 
 ## Known weaknesses
 
+- Release 1.4 (ECO 1 built from an empty folder in one `make signoff`)
+  has not been made. ECO 1's figures come from run r22's working folder,
+  which started from run r21's build.
+- `signoff` drew no mutant inside ECO 1's new RTL in three draws (the
+  default and seeds 2 and 3). Twenty mutants of the new lines were made by
+  hand in a scratch copy and run on the bench; 19 failed the `overflows`
+  run, and the twentieth (the near-path mask taken out of the lane's
+  far-path overflow flag) was judged equivalent by reading, since the near
+  path cannot reach the top exponent, and not proved by a tool.
+- A subnormal stored value cannot arise in the store, so that row of the
+  counting rule is checked only by the bench's arithmetic table and the
+  vectors. The bench's reads of 0x014 and 0x020 "back to back" have one
+  idle APB cycle between them.
+- ECO 1's first repair and route round stops once at
+  `g_lane[2].u_lane.s4_big_exponent[3]/SE` (`DRT-1231`), a start flop whose
+  scan enable net took new loads, and goes on in a new session with the
+  nets of that cell and its neighbours removed too. The second round's
+  slew repair after hold stops on `RSZ-0074` and is left to the stage's
+  report and to sign-off. The new registers' clocks are reported before
+  routing on placement estimates only.
 - Two top mutants survive (`tiles_released` stuck at 1, one tile's reset
   stage stuck at 1), and the tile's own draw leaves four (the reset values
   of a local sum and of a shadow sum, the local sum's gate not opened by
@@ -216,7 +269,8 @@ runs r19, r20 and r21):
 The project needs the installed tools of the ASAP7 flow: Yosys (with
 `read_slang`), OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout
 with its Python module in `$PYTHON_EXE`, Verilator, Icarus Verilog, Python 3
-with pytest, and the `signoff` command, which is the project's sign-off.
+with pytest, the `z3` solver (ECO 1's cone comparison), `patch`, and the
+`signoff` command, which is the project's sign-off.
 Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 The test command, run by CI:
@@ -225,11 +279,15 @@ The test command, run by CI:
 
 It runs the model's unit tests, the run tables' check, the bench
 regression (`make regress`: every bench run on the RTL at seeds 1 to 10,
-built with Verilator as sign-off builds it), the lock, design, bench,
-mutant and coverage checks, the tile flow through placement with
+built with Verilator as sign-off builds it), the lock, design and bench
+checks of both levels, the lock, design, bench, mutant and coverage checks
+of ECO 1's patched copy (`make eco1-function`), the tile's coverage, the
+tile flow through placement with
 the early sign-off checks, the floorplan check and the tile's scan shift,
 and the top's synthesis with its early checks, in which the tile is a
-black box of its RTL's ports. The full sign-off:
+black box of its RTL's ports. Release 1.3's RTL and bench are frozen, so
+CI leaves the top's own mutant and coverage runs to `make signoff`, which
+runs them in the top's full sign-off. The full sign-off:
 
     make signoff
 
@@ -240,7 +298,13 @@ checks: `check-targets` (SLVT share, utilization, tile shape, channels),
 with SPEF: setup, hold, skew across the hierarchy, and slew and capacitance
 at every leaf pin), `compare-abstract` (the tiles' views against flat
 timing at every tile port, reported, not judged), `check-scan-tile`,
-`check-scan-top`, `check-xprop` and `regress`. `make check-selftest` and
+`check-scan-top`, `check-xprop` and `regress`. It then makes ECO 1 on
+the release's routed top (`eco/`: the patches, the cone comparison, the
+layout change in two repair and route rounds), writes its views, runs
+`signoff` on `opu_top_eco1`, and runs the same checks on the changed top
+and the patched copy (`check-targets-eco1`, `check-ir-eco1`,
+`check-flat-timing-eco1`, `check-scan-top-eco1`, `check-xprop-eco1`,
+`regress-eco1`). `make check-selftest` and
 `make check-sim-selftest` run each check on a bad input. Other targets:
 
     make opu_tile-gds        tile to GDS
@@ -249,6 +313,9 @@ timing at every tile port, reported, not judged), `check-scan-tile`,
     make handoff-readback    read the hand-off views back as integration does
     make bumps               bump feed points of the top from its grid
     make function-top        lock, design and bench checks of the top
+    make eco1-source         ECO 1's patched copy in build/eco1/src
+    make opu_top_eco1-gds    ECO 1 on the release's routed top, to GDS
+    make opu_top_eco1-views  hand-off views of the changed top in build/handoff_eco1
     make vectors             regenerate the vectors from the model
 
 Every result goes to `build/`. Each stage is keyed on the content of every
@@ -259,6 +326,19 @@ build carried through several commits gives what a build from an empty
 folder gives.
 
 ## Releases
+
+### Release 1.4 (ECO 1), not yet made
+
+Release 1.4 is to be release 1.3 with ECO 1: the tile and the top of
+release 1.3 unchanged and signed off as before, and the changed top
+`opu_top_eco1` built by the ECO's scripts on the release's routed top,
+all from an empty folder in one `make signoff` at its commit, with
+`signoff run --release` on all three configurations, `signoff lock`, and
+the changed top's views read back in both modes. That build has not been
+run. Run r22 made the ECO in a working folder that started from run r21's
+build, at commits 698fa30 and before; its figures are in the table
+"ECO 1 targets (run r22)" and in the record "Run r22: ECO 1, the overflow
+counter on release 1.3's routed top".
 
 ### Release 1.3
 
