@@ -63,7 +63,7 @@ diff -ruN a/rtl/opu_control.sv b/rtl/opu_control.sv
  
    // APB domain
    input  logic        apb_clk,
-@@ -62,7 +63,7 @@
+@@ -62,10 +63,12 @@
    logic        config_acknowledge;
    logic        config_error;
    logic        status_request;
@@ -72,7 +72,36 @@ diff -ruN a/rtl/opu_control.sv b/rtl/opu_control.sv
    logic        status_acknowledge;
    logic        status_error;
    logic [31:0] status_value;
-@@ -122,7 +123,8 @@
++  logic        apb_response_ready;
++  logic        apb_response_error;
+ 
+   // ----------------------------------------------------------------------
+   // APB domain
+@@ -81,8 +84,8 @@
+     .apb_paddr          (apb_paddr),
+     .apb_pwdata         (apb_pwdata),
+     .apb_prdata         (apb_prdata),
+-    .apb_pready         (apb_pready),
+-    .apb_pslverr        (apb_pslverr),
++    .apb_pready         (apb_response_ready),
++    .apb_pslverr        (apb_response_error),
+     .config_request     (config_request),
+     .config_length      (config_length),
+     .config_overwrite   (config_overwrite),
+@@ -96,6 +99,12 @@
+     .status_value       (status_value)
+   );
+ 
++  // The response registers load a completion at the edge that asserts the
++  // domain's reset, so the port is gated to stay idle through the reset.
++  // The slave starts accesses from the ungated registers.
++  assign apb_pready  = apb_response_ready && apb_domain_rst_n;
++  assign apb_pslverr = apb_response_error && apb_domain_rst_n;
++
+   // ----------------------------------------------------------------------
+   // Core domain
+   // ----------------------------------------------------------------------
+@@ -122,7 +131,8 @@
      .count_issued       (count_issued),
      .count_hold         (count_hold),
      .count_promoted     (count_promoted),
