@@ -385,11 +385,12 @@ first access after each reset are given below.
        domain is running and out of reset.
    * - ``apb_rst_n``
      - 8 ``apb_clk`` cycles
-     - An access started in the first cycle after release is served, with
-       up to 3 wait cycles.
+     - An access started in the first cycle after release is served within
+       the access times of the interface document (section 3).
 
-Every ready output is low from at most 3 cycles of its domain after its
-reset falls, and no port accepts a transfer while the logic behind it is in
+Every ready output is low in every cycle in which its domain's internal
+reset is asserted, from the second edge of its clock that samples its reset
+port low, and no port accepts a transfer while the logic behind it is in
 reset. A reset of the APB domain alone lowers ``op_ready`` for one cycle,
 when the resent configuration reaches the core domain. In test mode the
 internal resets follow the reset ports directly. The full behaviour is

@@ -34,6 +34,8 @@ Port               Dir  Width  Meaning
 Element i of A goes to tile i (row i) and element j of B to column j of every
 tile. ``op_scale[8i+7:8i]`` is the row scale SA[i] and
 ``op_scale[128+8j+7:128+8j]`` the column scale SB[j], both E8M0.
+``op_valid`` may fall, and the operation may change, in any cycle before the
+operation is accepted.
 
 1.2 Read-out
 ------------
@@ -57,6 +59,8 @@ Port               Dir  Width  Meaning
 =================  ===  =====  =================================================
 
 ``rd_data`` and ``rd_last`` carry no meaning while ``rd_valid`` is low.
+``rd_req_valid`` may fall, and the request may change, in any cycle before the
+request is taken.
 
 1.3 APB
 -------
@@ -94,6 +98,13 @@ Port               Dir  Width  Meaning
 ``scan_in``        in   17     scan chain inputs (16 ``clk``, 1 ``apb_clk``)
 ``scan_out``       out  17     scan chain outputs, the last flip-flop of each chain
 =================  ===  =====  =================================================
+
+The two clocks may run in any phase. The crossings keep the function at any
+periods at which the design meets timing, provided that the ``apb_clk`` period
+is at least the ``clk`` period, because the core domain must see an APB reset
+before the request toggles that the reset changes (specification section 6.3).
+Bounds counted in cycles, the minimum reset lengths among them, apply at the
+periods above, at which the bench runs.
 
 2. Tile ports
 =============
@@ -151,20 +162,39 @@ OVERFLOWS is added by ECO 1 (release 1.4) and counts by the rule of the
 specification (section 2.5). Release 1.3 answers 0x020 as an unlisted offset.
 In both releases 0x024 to 0xFFC are unlisted.
 
-The access times are given below, in ``apb_clk`` cycles of the access phase.
+The access times are given below as wait cycles of the access phase
+(``apb_pready`` low with ``apb_penable`` high), at the rated clocks. The first
+access after an APB reset is one whose setup phase falls in the first
+``apb_clk`` cycle after ``apb_rst_n`` rises, while the internal reset and the
+senders' reset stage release.
 
-============================================  ===============================
-Access                                        Completion
-============================================  ===============================
-read of LENGTH or MODE                        first cycle, no wait (up to
-                                              3 waits right after a reset)
-write of 0 or more than 128 to LENGTH         first cycle, ``apb_pslverr``
-unlisted offset, write to a counter           first cycle, ``apb_pslverr``
-valid write of LENGTH or MODE                 once the core domain has
-                                              stored it (about 4 cycles)
-read of a counter                             once the value is back
-                                              (about 4 cycles)
-============================================  ===============================
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 46
+
+   * - Access
+     - Waits
+     - Longest
+   * - read of LENGTH or MODE
+     - 0
+     - 1 as the first access after an APB reset
+   * - write to LENGTH whose 32-bit value is 0 or more than 128, with
+       ``apb_pslverr``
+     - 0
+     - 1 as the first access after an APB reset
+   * - unlisted offset, write to a counter, with ``apb_pslverr``
+     - 0
+     - 1 as the first access after an APB reset
+   * - valid write of LENGTH or MODE
+     - 3
+     - 6 while a resent configuration is in flight, 5 as the first access
+       after an APB reset
+   * - read of a counter
+     - 3
+     - 5 as the first access after an APB reset
+
+A valid write completes once the core domain has stored it, and a counter read
+once the value is back.
 
 The five counters, OVERFLOWS among them, are 32 bits wide, wrap, and are
 cleared by the core reset. They read as 0 in the APB reset's default state only
@@ -243,9 +273,8 @@ Port                 During the reset              First cycles after it ends
 ``rd_valid``         low (``rst_n``)               low until a request is served
 ``apb_pready``       low (``apb_rst_n``)           an access started in the
                                                    first cycle after the reset
-                                                   is served, with up to 3 wait
-                                                   cycles while the internal
-                                                   reset releases
+                                                   is served within the access
+                                                   times of section 3
 ``apb_pslverr``      low (``apb_rst_n``)           as for any access
 ``apb_prdata``       0 (``apb_rst_n``)             as for any access
 ``scan_out``         not defined                   the last flip-flop of each

@@ -215,7 +215,8 @@ every condition below holds.
 
 1. The core domain is out of reset, the reset stages of the tiles have
    released, and a configuration has been received from the APB domain since
-   the core reset ended (section 6.3).
+   the core reset ended (section 6.3). The stages count as released from the
+   fourth ``clk`` edge after the first edge that samples ``rst_n`` high.
 2. No configuration transfer was loaded into the core's pending
    configuration at the clock edge that starts cycle c, whether or not it
    changed a value.
@@ -371,10 +372,10 @@ beat is taken.
 5.3 Holding interval ends during a row operation
 ------------------------------------------------
 
-From cycle m+2 until cycle P+5 of a row operation on tile t, the arbiter does
-not accept an operation that would end an interval into tile t, and does not
-accept an operation that would both start and end an interval (length 1),
-whose tile is not yet known when ``op_ready`` is decided. Interval ends into
+From cycle m+2 to cycle P+5 of a row operation on tile t, both included, the
+arbiter does not accept an operation that would end an interval into tile t,
+and does not accept an operation that would both start and end an interval
+(length 1), whose tile is not yet known when ``op_ready`` is decided. Interval ends into
 other tiles are accepted. A request therefore never waits for a promotion
 accepted after it, and waits for at most two promotions accepted before it.
 
@@ -395,7 +396,9 @@ completes with ``apb_pslverr`` and leaves the register unchanged.
 
 The APB side sends the whole configuration again after each reset of either
 domain, so the core copy always equals the APB registers once those transfers
-are done.
+are done. Every transfer carries both LENGTH and MODE, so a write that is sent
+before the resend after a reset serves as the resend, with one load and one
+``op_ready`` drop.
 
 6.2 Status counters
 -------------------
@@ -416,7 +419,10 @@ back. A counter read while the core domain is in reset completes with
 Both resets are active low. Each is taken into its domain by a two-stage
 synchronizer, for assertion as well as release, so every internal reset and
 every ready output changes only at a clock edge of its own domain and never
-falls asynchronously into a neighbour that is still running. Flip-flops use a
+falls asynchronously into a neighbour that is still running. An internal reset
+is asserted from the second edge of its clock that samples its port low, and
+released from the second edge that samples it high. Each ready output is low
+in every cycle in which its domain's internal reset is asserted. Flip-flops use a
 synchronous reset, because the ASAP7 scan flip-flops have no asynchronous one.
 The core reset reaches the tiles through two registered stages. Every clock
 gate of a register group that has a reset is forced open while its domain's
@@ -438,26 +444,30 @@ clocks must run during either reset.
    * - ``rst_n``
      - clears the issue path, the interval counter, the arbiter, the drain,
        the lanes, the read-out, the counters and the core's configuration.
-       ``op_ready``, ``rd_req_ready`` and ``rd_valid`` are low from at most 3
-       cycles after ``rst_n`` falls.
+       ``op_ready``, ``rd_req_ready`` and ``rd_valid`` are low while the
+       internal core reset is asserted.
      - 16 ``clk`` cycles
    * - ``apb_rst_n``
      - returns LENGTH and MODE to their defaults and ends any access.
-       ``apb_pready`` is low from at most 3 cycles after ``apb_rst_n`` falls.
+       ``apb_pready`` and ``apb_pslverr`` are low while the internal APB
+       reset is asserted.
      - 8 ``apb_clk`` cycles
 
 After ``rst_n`` rises, ``op_ready`` stays low until the tile reset stages have
 released and the configuration sent again by the APB side has been loaded.
 That takes at most 64 ``clk`` cycles when the APB domain is running and out of
 reset, and otherwise waits for the APB reset to end. The store contents are not
-cleared by a reset, and are undefined at power-up. A drain or a zeroing that
-has written at least once when a core reset arrives leaves the rows of its
-tile undefined. A drain that has not yet written is dropped, and the other
-tiles keep their contents.
+cleared by a reset, and are undefined at power-up. The store write in the
+cycle that starts at the second ``clk`` edge sampling ``rst_n`` low is the
+last one made. A drain or a zeroing that has written at least once by then
+leaves the rows of its tile undefined. A drain that has not yet written is
+dropped, and the other tiles keep their contents.
 
 An APB reset alone does not lower ``op_ready``, apart from the one cycle in
 which the resent configuration is loaded, at most 16 ``apb_clk`` cycles after
-``apb_rst_n`` rises. The read-out port does not depend on
+``apb_rst_n`` rises. After a reset of either domain or of both, the
+configuration may be loaded once or twice, and each load lowers ``op_ready``
+for one cycle (section 3.2, rule 2). The read-out port does not depend on
 the configuration.
 
 A reset of one domain alone leaves no phantom event in a crossing. While the
@@ -511,9 +521,10 @@ built, delay buffers ahead of tiles, gates, leaves and SRAMs, never ahead of a
 single register, bring every sink to one arrival at SS. A tile pin counts with
 the tile's own insertion delay (the midpoint of its Liberty clock-tree paths),
 so the tiles' pins are clocked early by that delay. Delay that a whole branch
-needs sits once at the branch's root, where CRPR removes its variation. Every
-clock cell of both levels is SLVT, so that the levels' clock paths scale alike
-from SS to FF.
+needs sits once at the branch's root, where CRPR removes its variation. The
+cells of both levels' tree stages are SLVT. The delay buffers that the
+closing stages add on the top's clock paths (the skew step's and the clock
+gates') are RVT BUFx4.
 
 The tile's pin drives one root buffer, which feeds eight taps on the tile's
 long axis, one an eighth of its length apart. Each clock gate stands at the

@@ -104,8 +104,9 @@ eight taps on the long axis, each clock gate drives its own registers
 from their centroid, and free registers hang on leaf buffers by their
 tap. In the top, a trunk runs from the port along the two tile channels,
 each tile pin joins the stretch that passes it, and the top's registers
-share one register root that carries their common delay. Every clock
-cell of both levels is SLVT. Each tree is judged at its tree stage from a
+share one register root that carries their common delay. The cells of
+both levels' tree stages are SLVT, and the delay buffers that the closing
+stages add on the top's clock paths are RVT BUFx4. Each tree is judged at its tree stage from a
 latency table (`reports/cts_latency*.rpt`, written again on the routed
 level as `final_latency.rpt`, and since release 1.3 on the global route
 as `global_route_latency.rpt`). The table below gives the targets of this
