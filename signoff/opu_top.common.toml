@@ -83,13 +83,13 @@ reason = "the APB domain's internal reset, taken into the core domain as a level
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_control.u_apb.config_overwrite", "u_control.u_apb.config_request", "u_control.u_apb.status_request", "u_control.u_core.cfg_ready", "u_control.u_core.config_acknowledge", "u_control.u_core.status_acknowledge"]
+from   = ["u_control.u_apb.config_request", "u_control.u_apb.status_request", "u_control.u_core.cfg_ready", "u_control.u_core.config_acknowledge", "u_control.u_core.status_acknowledge"]
 reason = "request and acknowledge toggles of the configuration and status handshakes, and the configured level, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_control.u_apb.config_length", "u_control.u_apb.status_index"]
-to     = ["u_control.u_core.cfg_length", "u_control.u_core.status_value"]
+from   = ["u_control.u_apb.config_length", "u_control.u_apb.config_overwrite", "u_control.u_apb.status_index"]
+to     = ["u_control.u_core.cfg_length", "u_control.u_core.cfg_overwrite", "u_control.u_core.status_value"]
 reason = "held in the APB domain from the request toggle until its acknowledge returns; the core samples them in the cycle after the synchronized toggle changes"
 
 [[crossing]]
