@@ -149,7 +149,18 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/opu_tb.sv b/tb/opu_tb.
  
    // ======================================================================
    // Core-domain state
-@@ -843,8 +942,9 @@
+@@ -439,6 +538,10 @@
+   realtime core_reset_change_time = 0.0;
+   realtime apb_release_time       = -1.0e9;
+ 
++  // rst_n through two stages, as the core domain takes it. Bit 1 low at an
++  // edge means that the cycle ending there was in the internal reset.
++  logic [1:0] core_reset_sync = 2'b00;
++
+   // APB reset release
+   always @(posedge apb_rst_n)
+     apb_release_time = $realtime;
+@@ -843,8 +946,9 @@
        last_end_tile_valid[t]     = 1'b0;
        previous_end_tile_valid[t] = 1'b0;
      end
@@ -160,7 +171,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/opu_tb.sv b/tb/opu_tb.
      core_length    = apb_length;
      core_overwrite = apb_overwrite;
    endtask
-@@ -853,10 +953,11 @@
+@@ -853,10 +957,11 @@
      bit certain;
  
      if (core_phase == PHASE_RESET) begin
@@ -173,7 +184,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/opu_tb.sv b/tb/opu_tb.
        return;
      end
      certain = core_phase == PHASE_RUN || (core_phase == PHASE_WAKE && cycle > core_rise_cycle + REQUEST_AFTER_RESET);
-@@ -879,6 +980,17 @@
+@@ -879,6 +984,17 @@
        if (core_phase != PHASE_FALL)
          counter_low[COUNT_READS]++;
      end
@@ -191,7 +202,26 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/opu_tb.sv b/tb/opu_tb.
    endtask
  
    // ======================================================================
-@@ -1009,6 +1121,7 @@
+@@ -951,6 +1067,18 @@
+       candidate_many = core_length != 1 || (race_open && !race_loaded && race_length != 1);
+     end
+ 
++    // ready outputs in the internal reset
++    if (checks_on && !core_reset_sync[1]) begin
++      reset_checks++;
++      if (sample_op_ready !== 1'b0)
++        fail("op_ready high in a cycle of the core internal reset");
++      if (sample_request_ready !== 1'b0)
++        fail("rd_req_ready high in a cycle of the core internal reset");
++      if (sample_beat_valid !== 1'b0)
++        fail("rd_valid high in a cycle of the core internal reset");
++    end
++    core_reset_sync = {core_reset_sync[0], sample_rst_n};
++
+     // checks
+     if (checks_on) begin
+       check_issue(sample_op_valid, sample_op_ready);
+@@ -1009,9 +1137,26 @@
  
    bit  apb_abort = 1'b0;
    bit  apb_in_reset = 1'b1;
@@ -199,7 +229,33 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/opu_tb.sv b/tb/opu_tb.
    int  apb_fall_cycle = 0;
    int  apb_waits_max = 0;
  
-@@ -1035,7 +1148,7 @@
++  // apb_rst_n through two stages, as the slave and a synchronizing master
++  // take it. Bit 1 low at an edge means that the cycle ending there was in
++  // the internal reset. The monitor updates it with nonblocking assignments,
++  // so every process at an edge reads the value from before that edge.
++  logic [1:0] apb_reset_sync = 2'b00;
++
++  // A synchronizing master keeps its access through apb_rst_n until its own
++  // internal reset clears its outputs, at the second edge after the first
++  // one that samples apb_rst_n low.
++  bit      apb_master_synchronized = 1'b0;
++  realtime apb_end_time = 0.0;
++
++  function automatic bit apb_master_in_reset();
++    return apb_master_synchronized && !apb_reset_sync[1];
++  endfunction
++
+   // Every access is checked against the register map and the outcome rules.
+   task automatic apb_access(input logic [11:0] address, input bit write, input logic [31:0] data,
+                             output logic [31:0] read_data, output bit completed);
+@@ -1029,13 +1174,13 @@
+     longint  low_snapshot;
+ 
+     @(posedge apb_clk);
+-    while (!apb_rst_n)
++    while (!apb_rst_n || apb_master_in_reset())
+       @(posedge apb_clk);
+     apb_abort = 1'b0;
  
      register_index = int'(address[11:2]);
      config_write   = write && ((register_index == 0 && data >= 1 && data <= DEFAULT_LENGTH) || register_index == 1);
@@ -208,15 +264,90 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/opu_tb.sv b/tb/opu_tb.
      immediate      = !config_write && !counter_read;
      expect_error   = immediate && !(!write && register_index <= 1);
      low_snapshot   = counter_read ? counter_low[register_index - 4] : 0;
-@@ -1089,6 +1202,7 @@
+@@ -1068,14 +1213,19 @@
+     apb_paddr   <= address;
+     apb_pwdata  <= data;
+     @(posedge apb_clk);
+-    aborted = apb_abort;
++    aborted = apb_abort || apb_master_in_reset();
+     if (!aborted)
+       apb_penable <= 1'b1;
+     finished = 1'b0;
+     waits    = 0;
+     while (!aborted && !finished) begin
+       @(posedge apb_clk);
+-      if (apb_abort)
++      if (apb_master_in_reset()) begin
++        if (apb_pready === 1'b1)
++          fail($sformatf("APB %0s of %03h ended (psel, penable and pready high) in a cycle of the APB internal reset",
++                         write ? "write" : "read", address));
++        aborted = 1'b1;
++      end else if (apb_abort)
+         aborted = 1'b1;
+       else if (apb_pready === 1'b1)
+         finished = 1'b1;
+@@ -1089,6 +1239,9 @@
      end
      read_data = apb_prdata;
      error     = apb_pslverr === 1'b1;
++    if (finished)
++      apb_end_time = $realtime;
 +    apb_last_error = finished && error;
      apb_psel    <= 1'b0;
      apb_penable <= 1'b0;
      completed = finished;
-@@ -1399,7 +1513,7 @@
+@@ -1146,7 +1299,8 @@
+         fail($sformatf("counter %03h read %0d, expected %0d to %0d", address, read_data, low_snapshot,
+                        counter_high[register_index - 4]));
+     end
+-    if (config_write && !error) begin
++    // A write that ends after apb_rst_n has fallen gives way to the defaults
++    if (config_write && !error && !apb_reset_active) begin
+       if (register_index == 0) begin
+         apb_length  = int'(data);
+         core_length = int'(data);
+@@ -1210,16 +1364,21 @@
+   // ======================================================================
+ 
+   always @(posedge apb_clk) begin : apb_monitor
++    if (checks_on && !apb_reset_sync[1]) begin
++      reset_checks++;
++      if (apb_pready !== 1'b0)
++        fail("apb_pready high in a cycle of the APB internal reset");
++      if (apb_pslverr !== 1'b0)
++        fail("apb_pslverr high in a cycle of the APB internal reset");
++    end
++    apb_reset_sync <= {apb_reset_sync[0], apb_rst_n};
++
+     if (!apb_rst_n) begin
+       if (!apb_in_reset) begin
+         apb_in_reset   = 1'b1;
+         apb_fall_cycle = apb_cycle;
+       end else if (checks_on && apb_cycle >= apb_fall_cycle + READY_LOW_AFTER) begin
+         reset_checks++;
+-        if (apb_pready !== 1'b0)
+-          fail("apb_pready not low during the APB reset");
+-        if (apb_pslverr !== 1'b0)
+-          fail("apb_pslverr not low during the APB reset");
+         if (apb_prdata !== 32'd0)
+           fail("apb_prdata not 0 during the APB reset");
+       end
+@@ -1267,9 +1426,11 @@
+ 
+   task automatic apb_reset_pulse(input real low_time);
+     apb_rst_n = 1'b0;
+-    apb_abort = 1'b1;
+-    apb_psel    <= 1'b0;
+-    apb_penable <= 1'b0;
++    if (!apb_master_synchronized) begin
++      apb_abort = 1'b1;
++      apb_psel    <= 1'b0;
++      apb_penable <= 1'b0;
++    end
+     apb_reset_active = 1'b1;
+     apb_length       = DEFAULT_LENGTH;
+     apb_overwrite    = 1'b0;
+@@ -1399,7 +1560,7 @@
  
    task automatic check_counters();
      logic [31:0] value;
@@ -225,7 +356,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/opu_tb.sv b/tb/opu_tb.
        apb_read(12'h010 + 12'(4 * k), value);
    endtask
  
-@@ -1409,14 +1523,63 @@
+@@ -1409,14 +1570,63 @@
  
    logic [63:0]  product_vectors [65536];
    logic [127:0] promotion_vectors [16384];
@@ -289,7 +420,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/opu_tb.sv b/tb/opu_tb.
  
      for (int i = 0; i < 65536; i++)
        product_table[i] = e4m3_product(8'(i >> 8), 8'(i));
-@@ -1448,13 +1611,30 @@
+@@ -1448,13 +1658,30 @@
      if (promote(36'sd1024, 0, 8'd254, 8'd254, 0, 32'd0) !== 32'h7F80_0000)
        fail("worked value overflow");
  
@@ -322,7 +453,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/opu_tb.sv b/tb/opu_tb.
  
      product_count = 0;
      for (int i = 0; i < 65536; i++) begin
-@@ -1472,6 +1652,7 @@
+@@ -1472,6 +1699,7 @@
      end
  
      promotion_count = 0;
@@ -330,7 +461,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/opu_tb.sv b/tb/opu_tb.
      for (int i = 0; i < 16384; i++) begin
        if (promotion_vectors[i][127:124] != 4'h0)
          continue;
-@@ -1484,7 +1665,25 @@
+@@ -1484,7 +1712,25 @@
                         $signed(promotion_vectors[i][123:88]), promotion_vectors[i][84], promotion_vectors[i][83:76],
                         promotion_vectors[i][75:68], promotion_vectors[i][64], promotion_vectors[i][63:32], result,
                         promotion_vectors[i][31:0]));
@@ -357,7 +488,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/opu_tb.sv b/tb/opu_tb.
      if (product_count < 65536)
        fail($sformatf("products.hex holds %0d of 65536 pairs", product_count));
      if (promotion_count < 1000)
-@@ -1662,7 +1861,14 @@
+@@ -1662,7 +1908,14 @@
            apb_write(12'h000, 32'(random_range(1, 40)));
            apb_write(12'h004, {31'd0, random_below(2) == 1});
          end
@@ -373,7 +504,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/opu_tb.sv b/tb/opu_tb.
          default: request_read(random_below(8), random_below(16), random_below(2) == 1, 0);
        endcase
        cases_run++;
-@@ -1706,10 +1912,11 @@
+@@ -1706,10 +1959,11 @@
      apb_read(12'h008, value);
      apb_read(12'h00C, value);
      apb_read(12'h020, value);
@@ -386,7 +517,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/opu_tb.sv b/tb/opu_tb.
        apb_write(12'h010 + 12'(4 * k), 32'd7);
      check_counters();
      cases_run++;
-@@ -2140,7 +2347,7 @@
+@@ -2140,7 +2394,7 @@
  
        if (stage >= STAGE_APB_SETUP) begin
          // APB transfer in flight
@@ -395,7 +526,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/opu_tb.sv b/tb/opu_tb.
          fork
            begin
              if (stage >= STAGE_STATUS_WAIT)
-@@ -2214,13 +2421,13 @@
+@@ -2214,13 +2468,13 @@
            if (random_below(3) == 0)
              request_read(random_below(8), random_below(16), random_below(2) == 1, 0);
            if (random_below(2) == 0)
@@ -411,7 +542,118 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/opu_tb.sv b/tb/opu_tb.
                else if (random_below(3) == 0)
                  apb_transfer(12'h004, 1'b1, {31'd0, random_below(2) == 1}, value, completed);
                else
-@@ -2289,47 +2496,61 @@
+@@ -2262,6 +2516,110 @@
+   endtask
+ 
+   // ----------------------------------------------------------------------
++  // APB reset in each quarter of each cycle of a held access
++  // ----------------------------------------------------------------------
++
++  localparam int SWEEP_CYCLES   = 8;
++  localparam int SWEEP_KINDS    = 3;
++  localparam int SWEEP_OUTCOMES = 4;
++
++  localparam string SWEEP_KIND_NAMES [SWEEP_KINDS] = '{"LENGTH write", "MODE write", "counter read"};
++  localparam string SWEEP_OUTCOME_NAMES [SWEEP_OUTCOMES] = '{"before the fall", "at the first low edge",
++                                                            "at the second low edge", "without a response"};
++
++  int sweep_outcomes [SWEEP_KINDS][SWEEP_OUTCOMES];
++
++  // apb_rst_n falls (k + q/4 + 1/8) apb_clk periods after the setup edge of
++  // a valid write or a counter read, for cycles k of the access and
++  // quarters q. The master holds the access through the fall as a master
++  // on the same reset would, so an answer at the third edge or later shows.
++  task automatic test_apb_reset();
++    logic [11:0] address;
++    logic [31:0] data;
++    logic [31:0] value;
++    bit          write;
++    bit          completed;
++    realtime     fall_time;
++    realtime     first_low_edge;
++    int          outcome;
++    int          errors_before;
++
++    op_value_mode = VALUES_FINITE;
++    op_scale_mode = SCALES_NEAR;
++    op_tile_mask  = 8'hFF;
++    ready_mode    = READY_ALWAYS;
++    apb_master_synchronized = 1'b1;
++    for (int kind = 0; kind < SWEEP_KINDS; kind++)
++      for (int step = 0; step < 4 * SWEEP_CYCLES; step++) begin
++        case (kind)
++          0: begin
++            address = 12'h000;
++            data    = 32'(random_range(2, 9));
++          end
++          1: begin
++            address = 12'h004;
++            data    = 32'd1;
++          end
++          default: begin
++            address = 12'h010 + 12'(4 * random_below(COUNTERS));
++            data    = 32'd0;
++          end
++        endcase
++        write         = kind < 2;
++        errors_before = error_count;
++
++        // access and reset
++        fork
++          apb_transfer(address, write, data, value, completed);
++          begin
++            @(posedge apb_psel);
++            #((real'(step) / 4.0 + 0.125) * apb_period);
++            fall_time = $realtime;
++            fork
++              apb_reset_pulse(APB_RESET_CYCLES * apb_period);
++              begin
++                @(posedge apb_clk);
++                first_low_edge = $realtime;
++              end
++            join
++          end
++        join
++
++        if (!completed)
++          outcome = 3;
++        else if (apb_end_time < fall_time)
++          outcome = 0;
++        else
++          outcome = 1 + $rtoi((apb_end_time - first_low_edge) / apb_period + 0.5);
++        if (outcome < SWEEP_OUTCOMES)
++          sweep_outcomes[kind][outcome]++;
++        if (error_count != errors_before)
++          $display("APB reset case: %s of %03h, apb_rst_n fell in cycle %0d, quarter %0d of the access",
++                   SWEEP_KIND_NAMES[kind], address, step / 4, step % 4);
++
++        // access right after the release, then the core copy
++        apb_read(12'h000, value);
++        apb_read(12'h004, value);
++        while (config_uncertain())
++          @(negedge clk);
++        issue(random_range(3, 8));
++        cases_run++;
++      end
++    apb_master_synchronized = 1'b0;
++
++    // The sweep must reach past the end of every kind of access
++    for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
++      $display("APB reset sweep, %s: %0d answered before the fall, %0d at the first low edge, %0d at the second, %0d %s",
++               SWEEP_KIND_NAMES[kind], sweep_outcomes[kind][0], sweep_outcomes[kind][1], sweep_outcomes[kind][2],
++               sweep_outcomes[kind][3], "without a response");
++      for (int outcome_index = 0; outcome_index < SWEEP_OUTCOMES; outcome_index++)
++        if (sweep_outcomes[kind][outcome_index] == 0)
++          fail($sformatf("the APB reset sweep of the %s had no access that ended %s", SWEEP_KIND_NAMES[kind],
++                         SWEEP_OUTCOME_NAMES[outcome_index]));
++    end
++  endtask
++
++  // ----------------------------------------------------------------------
+   // Directed promotions
+   // ----------------------------------------------------------------------
+ 
+@@ -2289,47 +2647,61 @@
      longint       residual [16];
      longint       distance;
      longint       best_distance;
@@ -504,7 +746,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/opu_tb.sv b/tb/opu_tb.
      end
    endtask
  
-@@ -2502,19 +2723,320 @@
+@@ -2502,19 +2874,320 @@
      set_config(DEFAULT_LENGTH, 1'b0);
    endtask
  
@@ -829,7 +1071,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/opu_tb.sv b/tb/opu_tb.
  
      set_config(int'(settings[0]), settings[1][0]);
      op_pending    = 1'b0;
-@@ -2536,12 +3058,28 @@
+@@ -2536,12 +3209,28 @@
        end
      end
      wait_drained();
@@ -859,7 +1101,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/opu_tb.sv b/tb/opu_tb.
      foreach (names[k])
        if (selected == "" || selected == names[k])
          run_scenario(names[k]);
-@@ -2602,6 +3140,7 @@
+@@ -2602,6 +3291,7 @@
        "core_reset":  apb_period = 4.0 * 0.997;
        "reset_ports": apb_period = 4.0 * 1.004;
        "reset_cross": apb_period = 4.0 * 0.991;
@@ -867,7 +1109,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/opu_tb.sv b/tb/opu_tb.
        default:       apb_period = 4.0 * 1.001;
      endcase
      apb_phase = apb_period * real'(random_below(1000)) / 1000.0;
-@@ -2619,7 +3158,7 @@
+@@ -2619,7 +3309,7 @@
            model_known[t][i][j] = 1'b0;
          end
      end
@@ -876,8 +1118,16 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/opu_tb.sv b/tb/opu_tb.
        counter_low[k]  = 0;
        counter_high[k] = 0;
      end
-@@ -2653,6 +3192,7 @@
-       "reset_ports": test_reset_ports();
+@@ -2650,9 +3340,14 @@
+       "random":      test_random();
+       "config":      test_config();
+       "core_reset":  test_core_reset();
+-      "reset_ports": test_reset_ports();
++      "reset_ports": begin
++        test_reset_ports();
++        test_apb_reset();
++      end
++      "apb_reset":   test_apb_reset();
        "reset_cross": test_reset_cross();
        "arith":       test_arith();
 +      "overflows":   test_overflows();
