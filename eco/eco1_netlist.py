@@ -140,6 +140,16 @@ class Editor:
             net.setDoNotTouch(True)
 
 
+def port_buffer(block, name):
+    """The buffer that drives an output port and nothing else."""
+    bterm = block.findBTerm(name)
+    net = bterm.getNet() if bterm is not None else None
+    term = driver(net) if net is not None else None
+    if term is None or loads(net) or not term.getInst().getMaster().getName().startswith("BUF"):
+        sys.exit(f"output port {name} is not driven by a buffer of its own")
+    return term.getInst(), "A"
+
+
 # ----------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------
@@ -396,14 +406,18 @@ def main():
             editor.connect(inst, "ENA", editor.net(entry["input"]))
             gates[entry["name"]] = inst
 
-    # Changed registers and gates take their new inputs
+    # Changed registers and gates take their new inputs, and changed
+    # output ports take theirs at the input of their port buffers
     lost = []
     for entry in plan["changed"]:
-        inst = find_inst(block, entry["name"])
+        if entry["pin"] == "port":
+            inst, pin = port_buffer(block, entry["port"])
+        else:
+            inst, pin = find_inst(block, entry["name"]), entry["pin"]
         if inst is None:
             sys.exit(f"the routed top has no cell {entry['name']}")
-        old = inst.findITerm(entry["pin"]).getNet()
-        editor.connect(inst, entry["pin"], editor.net(entry["input"]))
+        old = inst.findITerm(pin).getNet()
+        editor.connect(inst, pin, editor.net(entry["input"]))
         lost.append(old)
     sweep(editor, lost)
 

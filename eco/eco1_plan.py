@@ -11,7 +11,8 @@ by register, and list the cells to copy into the routed database. Run as:
 Both netlists are simulated with the same random values on every register
 output, port and macro output. A register or clock-gate enable of the
 patched netlist whose input differs from the routed one's, or that the
-routed netlist lacks, is an endpoint of the change. Its cone is copied
+routed netlist lacks, is an endpoint of the change, and so is an output
+port whose value differs. Its cone is copied
 from the patched netlist back to the first nets whose values equal a
 routed net's: those nets are reused and the rest is new. The copies keep
 their functions, not their names; equiv proves the result."""
@@ -31,6 +32,8 @@ MASK = (1 << WIDTH) - 1
 EXHAUSTIVE = 16
 SUPPORT_LIMIT = 256
 NEW_PREFIX = "eco1"
+# The chains' ends, which the flow makes and the synthesis lacks
+SCAN_PORT = re.compile(r"scan_out(\[\d+\])?$")
 
 
 # ----------------------------------------------------------------------
@@ -504,7 +507,8 @@ def build_select(found, old_net, new_sim, resolve, copies):
 
 
 def endpoints(netlist, table):
-    """Register data and clock-gate enable pins, by instance."""
+    """Register data and clock-gate enable pins, by instance, and output
+    ports as port/NAME."""
     found = {}
     for name, (master, pins) in netlist.cells.items():
         kind = table.get(master, {}).get("kind")
@@ -512,6 +516,9 @@ def endpoints(netlist, table):
             found[name] = ("D", pins["D"][0], master)
         elif kind == "clock_gate":
             found[name] = ("ENA", pins["ENA"][0], master)
+    for net in sorted(netlist.outputs):
+        if not SCAN_PORT.match(net):
+            found[f"port/{net}"] = ("port", net, None)
     return found
 
 
@@ -612,7 +619,7 @@ def main():
     sys.setrecursionlimit(100000)
     plan = {"changed": [], "added": []}
     selects = {}
-    for name in changed:
+    for name in [name for name in changed if not name.startswith("port/")]:
         found = select_split(new_sim, old_sim, new_points[name][1], old_points[name][1], routed, prover)
         if found:
             selects[name] = found
@@ -622,6 +629,9 @@ def main():
             entry = {"name": name, "master": master, "pin": pin,
                      "input": build_select(selects[name], old_points[name][1], new_sim, resolve, copies)}
             plan["changed"].append(entry)
+            continue
+        if pin == "port":
+            plan["changed"].append({"name": name, "port": net, "pin": pin, "input": resolve(net)})
             continue
         entry = {"name": name, "master": master, "pin": pin, "input": resolve(net)}
         if name in added:
@@ -641,7 +651,8 @@ def main():
     new_nets |= {entry["output"] for entry in plan["added"]}
     start_nets = {pin["net"] for copy in copies.values() for pin in copy["pins"].values() if "net" in pin}
     start_nets |= {e["input"]["net"] for e in plan["changed"] + plan["added"] if "net" in e["input"]}
-    old_inputs = {routed.cells[e["name"]][1][e["pin"]][0] for e in plan["changed"]}
+    old_inputs = {e["port"] if e["pin"] == "port" else routed.cells[e["name"]][1][e["pin"]][0]
+                  for e in plan["changed"]}
     plan["counts"] = {
         "compared_by_truth_table": counts["proved_by_truth_table"],
         "compared_by_z3": counts["proved_by_z3"],
