@@ -68,8 +68,12 @@ The findings of the first review are given below.
      - serious
      - Ready outputs are low in every cycle in which their domain's
        internal reset is asserted, and ``op_ready`` stays low until the
-       tiles' reset stages release (specification section 6.3).
-     - run ``reset_ports``
+       tiles' reset stages release (specification section 6.3). Release
+       1.3 misses this on ``apb_pready`` and ``apb_pslverr``, which can end
+       an access in the first cycle of the APB reset; ECO 1 gates both with
+       that reset.
+     - run ``reset_ports``, which on ECO 1 also lets ``apb_rst_n`` fall
+       in each quarter of each cycle of a held write or counter read
    * - R5
      - A core reset alone after an odd number of configuration writes
        gives a phantom write, and after an even number leaves the core

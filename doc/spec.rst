@@ -803,13 +803,14 @@ File                  Change                               Reason in run r10
 Neither changes the behaviour at the ports in functional mode. The bench,
 mutants and coverage were run again on the changed RTL.
 
-11. ECO 1: overflow counter
-===========================
+11. ECO 1: overflow counter and APB response in reset
+=====================================================
 
 Release 1.3 is frozen: its RTL, bench, vectors, model, constraints and flow
 scripts stay as they are, so that make rebuilds its routed top. ECO 1 adds
-OVERFLOWS (section 2.5, register 0x020) as a functional change of that routed
-top. The RTL, model, bench and vector changes are patches in ``eco/``, which
+OVERFLOWS (section 2.5, register 0x020), and holds ``apb_pready`` and
+``apb_pslverr`` low while the APB domain's internal reset is asserted
+(section 6.3), as functional changes of that routed top. The RTL, model, bench and vector changes are patches in ``eco/``, which
 make applies to a copy of the frozen files under ``build/eco1/src``. The
 patched RTL is synthesized with the release's script and settings, and that
 netlist is the reference against which ``equiv`` proves the changed layout.
@@ -830,7 +831,11 @@ File                   Change
                        ``out_overflow``, registered with ``out_value``
 ``opu_top.sv``         ``count_overflow`` is the four lanes' flags while
                        ``lane_done[0]`` marks a write-back
-``opu_control.sv``     passes ``count_overflow`` and the 3-bit status index
+``opu_control.sv``     passes ``count_overflow`` and the 3-bit status index;
+                       ANDs the APB response registers with the APB
+                       domain's internal reset into ``apb_pready`` and
+                       ``apb_pslverr``, while the slave starts accesses from
+                       the registers themselves
 ``opu_core_ctrl.sv``   32-bit ``overflow_count`` behind its own clock gate
                        ``u_overflow_gate``, raised by the number of flags set;
                        ``status_value`` takes it when the index's bit 2 is set
@@ -843,9 +848,11 @@ File                   Change
 ------------------
 
 ``eco/eco1_plan.py`` compares the patched synthesis with the release's routed
-netlist register by register. Both are simulated on 4,096 random words that
-are equal on every register output, port and macro output of the same name. A
-register input or clock-gate enable whose word differs has changed. One whose
+netlist register by register and port by port. Both are simulated on 4,096
+random words that are equal on every register output, port and macro output
+of the same name. A register input, clock-gate enable or output port whose
+word differs has changed; the scan outputs, which the synthesis lacks, are
+not compared. One whose
 words agree is proved equal, by every assignment of its support where the two
 supports are the same and hold at most 16 leaves, and by z3 otherwise. A pair
 that z3 leaves undecided counts as changed. The words alone would miss the APB
@@ -862,22 +869,24 @@ index's bit 2 drives. Without that step the copy rebuilds the 5:1 select in
 268 cells.
 
 The counts on the patched synthesis, before any layout work, are given below
-(``reports/plan.rpt`` of the ECO's build).
+(``reports/plan.rpt`` of run r23).
 
 =======================================  ======================================
 Item                                     Count
 =======================================  ======================================
-changed endpoints                        38: ``status_value`` (32), the APB's
+changed endpoints                        40: ``status_value`` (32), the APB's
                                          ``apb_pready``, ``apb_pslverr``,
                                          ``read_waiting``, ``status_busy``,
                                          ``status_request`` and the enable of
-                                         ``u_status_hold_gate``
+                                         ``u_status_hold_gate``, and the
+                                         ports ``apb_pready`` and
+                                         ``apb_pslverr``
 new endpoints                            46: 45 registers and
                                          ``u_overflow_gate``
-cells copied                             240, 64 of them the status selects
-new nets                                 286
-start nets that gain a load              148
-start nets that lose a load              38
+cells copied                             236, 64 of them the status selects
+new nets                                 282
+start nets that gain a load              129
+start nets that lose a load              40
 =======================================  ======================================
 
 11.3 Layout change
@@ -888,8 +897,9 @@ saving a database of its own.
 
 1. ``eco/eco1_netlist.py`` takes out the fill, creates the copied cells, the
    new registers as scan flops of the same drive, and the new gate, joins the
-   changed endpoints to their new inputs, and removes the gates that are left
-   without a load. A start net that takes eight new loads or more drives
+   changed endpoints to their new inputs (a changed output port at the input
+   of its port buffer, which stays beside the pin), and removes the gates
+   that are left without a load. A start net that takes eight new loads or more drives
    them through a BUFx4 of their own (the core reset's net, with the
    counter's 33), so that a slew repair need not buffer its start loads,
    which are dont_touch. Each new cell is placed at the mean of its
@@ -938,11 +948,11 @@ Item                    Target        Derivation
 ======================  ============  =============================================
 ``cells_moved``         0             every start cell is locked or dont_touch
 ``cells_removed``       dead gates    only gates of the changed cones
-``cells_added``         600 or fewer  292 cells of the change (240 copied, 45
+``cells_added``         600 or fewer  288 cells of the change (236 copied, 45
                                       registers, the gate, five clock buffers
                                       and one fanout buffer), with room for
                                       repair buffers
-``nets_rerouted``       900 or fewer  about 290 new nets and 190 start nets whose
+``nets_rerouted``       900 or fewer  about 290 new nets and 200 start nets whose
                                       pins change, with room for repairs and the
                                       nets of cells beside a stopped route
 setup                   +30 ps        the release's closing margin, at SS, at

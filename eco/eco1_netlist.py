@@ -122,11 +122,18 @@ class Editor:
         term = inst.findITerm(pin)
         if term is None:
             sys.exit(f"{inst.getMaster().getName()} has no pin {pin}")
+        # The flow left the port buffers dont_touch too (ODB-0370)
+        held = inst.isDoNotTouch()
+        if held:
+            self.opened.add(inst.getName())
+            inst.setDoNotTouch(False)
         if term.getNet() is not None:
             self.changed_nets.add(term.getNet().getName())
             self.open(term.getNet(), term.disconnect)
         self.open(net, lambda: term.connect(net))
         self.changed_nets.add(net.getName())
+        if held:
+            inst.setDoNotTouch(True)
 
     def open(self, net, action):
         """The closing stages left port nets dont_touch; a pin of the ECO
@@ -360,6 +367,7 @@ def sweep(editor, nets):
             continue
         inputs = [t.getNet() for t in inst.getITerms() if t.isInputSignal() and t.getNet() is not None]
         editor.removed.append(f"{inst.getName()} ({master.getName()})")
+        inst.setDoNotTouch(False)
         odb.dbInst_destroy(inst)
         for o in outputs:
             if not o.getITerms() and not o.getBTerms():
@@ -524,7 +532,7 @@ def main():
     report += [f"  removed {line}" for line in sorted(editor.removed)]
     report.append(f"new nets: {len(editor.new_nets)}")
     report.append(f"start nets whose pins changed: {len(changed)}")
-    report.append(f"dont_touch start nets joined: {len(editor.opened)} ({', '.join(sorted(editor.opened)[:8])})")
+    report.append(f"dont_touch start nets and cells joined: {len(editor.opened)} ({', '.join(sorted(editor.opened)[:8])})")
     with open(report_path, "w") as stream:
         stream.write("\n".join(report) + "\n")
 

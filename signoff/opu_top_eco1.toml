@@ -24,6 +24,8 @@ gds   = "build/flow/opu_top_eco1/final.gds"
 start  = "build/flow/opu_top/final.odb"
 keep   = ["ports", "placement", "pins", "pin_order", "outline"]
 except = [
+  "_19018_",
+  "_19019_",
   "_19030_",
   "_19031_",
   "_19036_",

@@ -37,8 +37,16 @@ closing stage's skew step, on the RTL of release 1.2. The top has
 +56.7 ps of setup and +6.3 ps of hold at sign-off, the registers of both
 levels are clocked 397.7 ps after the top's `clk` pin at SS on average,
 and the skew across the hierarchy is 85.5 ps at SS against the limit of
-100 ps. Every bench run passes at seeds 1 to 10. `signoff/pending` has
-no rows.
+100 ps. Every bench run passes at seeds 1 to 10. `signoff/pending` had
+no rows at its release.
+
+Release 1.3 has a fault at the APB port. A valid write or a counter read
+whose completion is computed in the last `apb_clk` cycle before the APB
+domain's internal reset is asserted ends with `apb_pready` high in the
+first cycle of that reset, so the access ends without error inside the
+reset, against the rule that no port accepts a transfer while the logic
+behind it is in reset (specification, section 6.3). Its bench has no run
+that shows this. ECO 1 mends it.
 
 Two targets of the clock-tree work stay missed, each after three
 attempts in release 1.2: skew across the hierarchy at SS (85.5 ps
