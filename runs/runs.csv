@@ -34,3 +34,5 @@ r20,opu_top,51a6bce,final,53.2,0.0,3.3,0,0,162380,29348,"release 1.2: r19's tree
 r21,opu_tile,1830e2a,final,23.3,0.0,9.2,0,0,4745.8,20378,"release 1.3: built from an empty folder in one make signoff; equal to r19's files; SIGNOFF PASS (28) and the release run passed"
 r21,opu_top,1830e2a,final,56.7,0.0,6.3,0,0,162380,29361,"release 1.3: outlier clock buffers after the closing stage's skew step, built from an empty folder; last stage setup +56.7 ps and hold +9.1 ps as in r20's working folder; SIGNOFF PASS (30) and the release run passed; flat setup +56.7 ps, hold +18.3 SS / +6.3 FF, skew 85.5 SS / 73.0 FF, mean insertion 397.7 ps; global route latency table spread 75.8 SS / 73.5 FF"
 r22,opu_top_eco1,698fa30,final,54.1,0.0,4.6,0,0,162380,29660,"ECO 1 on r21's routed top in a working folder: 314 cells added, 15 removed, 0 moved, 854 nets rerouted; SIGNOFF FAIL on the hold goal only (4.6 ps at FF against 5), 29 checks passed; flat skew 89.6 SS / 79.1 FF, hold +4.6 FF; not release 1.4"
+r23,opu_tile,c6e7c11,final,23.3,0.0,9.2,0,0,4745.8,,"release 1.3's tile built again from an empty folder on a new machine; SIGNOFF PASS (28) with r21's recorded figures"
+r23,opu_top,c6e7c11,final,56.7,0.0,9.1,0,0,162380,,"release 1.3's top built again from an empty folder on a new machine; last stage setup +56.7 ps and hold +9.1 ps as in r21; crossings PASS (7 of 7) with config_overwrite qualified; not signed off as a whole in this run"

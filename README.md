@@ -15,16 +15,32 @@ integration datasheet are in `doc/`.
 ## Status
 
 ECO 1 adds the status counter OVERFLOWS at APB offset 0x020, which
-counts the store write-backs that overflowed to infinity (specification,
-sections 2.5 and 11). It is made as a functional change of release 1.3's
-routed top, with release 1.3's RTL, bench, vectors, model, constraints
-and flow frozen (`signoff lock` passes), and is signed off as
-`opu_top_eco1` in run r22: 29 checks pass, among them `equiv` of the changed layout against the patched synthesis, `frozen` (no start cell moved, 15 dead gates removed), `lvs`, `drc` and `slack`, and the one goal that fails is the ECO's hold target: +4.6 ps at FF against +5 ps, so `opu_top_eco1` is not signed off and the item stands in `signoff/pending`. The flat check also finds the skew across the hierarchy 4.1 ps over release 1.3's at SS and 6.1 ps over at FF, against the ECO's allowance of 3 ps; both are first attempts. Release 1.4, the ECO built
-from an empty folder in one `make signoff`, has not been made yet; until
-it is, release 1.3 is the signed-off release and ECO 1 is signed off
-only in run r22's working folder, which started from run r21's build
-(record "Run r22: ECO 1, the overflow counter on release 1.3's routed
-top").
+counts the store write-backs that overflowed to infinity, and holds
+`apb_pready` and `apb_pslverr` low in every cycle in which the APB
+domain's internal reset is asserted (specification, sections 2.5, 6.3 and
+11). Both are made as functional changes of release 1.3's routed top,
+with release 1.3's RTL, bench, vectors, model, constraints and flow
+frozen (`signoff lock` passes). The ECO is not signed off.
+
+- Run r22 laid out and signed off OVERFLOWS alone as `opu_top_eco1`: 29
+  checks passed, among them `equiv` of the changed layout against the
+  patched synthesis, `frozen`, `lvs`, `drc` and `slack`, and the ECO's
+  hold goal failed (+4.6 ps at FF against +5 ps), with the flat check's
+  skew 4.1 ps over release 1.3's at SS and 6.1 ps over at FF against the
+  ECO's allowance of 3 ps. These items stand in `signoff/pending` as
+  first attempts.
+- Run r23 rebuilt release 1.3's levels from an empty folder on a new
+  machine (the tile signed off again with r21's figures, and the top's
+  last stage gave r21's setup and hold) and laid out both changes with
+  the ECO's scripts. That layout was not finished when this commit was
+  made, so the changed top with the APB gate has no sign-off, views or
+  project checks yet; the figures of r22 describe OVERFLOWS alone.
+- The patched bench passes every run at seeds 1 to 10 on the patched RTL
+  (`make regress-eco1`, 120 of 120), the APB reset sweep among them.
+
+Release 1.4, the ECO built from an empty folder in one `make signoff`,
+has not been made; release 1.3 is the signed-off release (record "Run
+r23: the APB response in reset, on a build from empty").
 
 Release 1.3 (commit 1830e2a) is signed off at both levels by run r21,
 built from an empty folder: `make signoff` ended with `SIGNOFF PASS` for
@@ -38,15 +54,8 @@ closing stage's skew step, on the RTL of release 1.2. The top has
 levels are clocked 397.7 ps after the top's `clk` pin at SS on average,
 and the skew across the hierarchy is 85.5 ps at SS against the limit of
 100 ps. Every bench run passes at seeds 1 to 10. `signoff/pending` had
-no rows at its release.
-
-Release 1.3 has a fault at the APB port. A valid write or a counter read
-whose completion is computed in the last `apb_clk` cycle before the APB
-domain's internal reset is asserted ends with `apb_pready` high in the
-first cycle of that reset, so the access ends without error inside the
-reset, against the rule that no port accepts a transfer while the logic
-behind it is in reset (specification, section 6.3). Its bench has no run
-that shows this. ECO 1 mends it.
+no rows at its release. Release 1.3 can end an APB access inside the APB
+reset, which ECO 1 mends (section "Release 1.3" below).
 
 Two targets of the clock-tree work stay missed, each after three
 attempts in release 1.2: skew across the hierarchy at SS (85.5 ps
@@ -101,6 +110,9 @@ the others are the project's checks on the changed top.
 | Skew across the hierarchy | 88.5 ps at SS, 76.0 ps at FF (release 1.3 + 3 ps) | 89.6 ps at SS (369.7 to 459.4 ps), 79.1 ps at FF (project check) | missed, first attempt |
 | Workload power at TT | 122.98 mW (release 1.3 + 1%) | 121.76 mW | met |
 | Bench on the patched copy | every run at seeds 1 to 10, 90% of lines and branches, every new mutant killed | 120 of 120 runs; lines 99.8%, branches 96.8%; no mutant drawn in the new code, 19 of 20 hand mutants caught | met but for one hand mutant judged equivalent |
+
+The table describes run r22's layout, which holds OVERFLOWS alone. The
+layout with the APB gate as well (run r23) has not been signed off.
 
 ## Clock trees (runs r19 to r21)
 
@@ -175,7 +187,8 @@ runs r19, r20 and r21):
 
 - Release 1.4 (ECO 1 built from an empty folder in one `make signoff`)
   has not been made. ECO 1's figures come from run r22's working folder,
-  which started from run r21's build.
+  which started from run r21's build and did not hold the APB gate. The
+  layout with the APB gate (run r23) is not signed off.
 - `signoff` drew no mutant inside ECO 1's new RTL in three draws (the
   default and seeds 2 and 3). Twenty mutants of the new lines were made by
   hand in a scratch copy and run on the bench; 19 failed the `overflows`
@@ -344,10 +357,13 @@ release 1.3 unchanged and signed off as before, and the changed top
 all from an empty folder in one `make signoff` at its commit, with
 `signoff run --release` on all three configurations, `signoff lock`, and
 the changed top's views read back in both modes. That build has not been
-run. Run r22 made the ECO in a working folder that started from run r21's
-build, at commits 698fa30 and before; its figures are in the table
-"ECO 1 targets (run r22)" and in the record "Run r22: ECO 1, the overflow
-counter on release 1.3's routed top".
+run. Run r22 made the ECO, OVERFLOWS alone, in a working folder that
+started from run r21's build, at commits 698fa30 and before; its figures
+are in the table "ECO 1 targets (run r22)" and in the record "Run r22:
+ECO 1, the overflow counter on release 1.3's routed top". Run r23 built
+release 1.3's levels again from an empty folder and started the ECO's
+layout with the APB gate as well, which was not finished (record "Run
+r23: the APB response in reset, on a build from empty").
 
 ### Release 1.3
 
@@ -367,6 +383,16 @@ minutes, `make regress` among its steps (110 runs passed). `signoff run
 shift). The top's figures were then recorded in a sign-off run of their
 own. Open at the release: no row in `signoff/pending`; the two
 missed targets of the clock-tree work and the known weaknesses above.
+
+Release 1.3 has a fault at the APB port. A valid write of LENGTH or MODE,
+or a counter read, whose completion is computed in the last `apb_clk`
+cycle before the APB domain's internal reset is asserted, ends OKAY with
+`apb_pready` high in the first cycle of that reset, while the reset
+returns LENGTH and MODE to their defaults at the same edge. This breaks
+the rule that no port accepts a transfer while the logic behind it is in
+reset (specification, section 6.3). Its bench does not show it. ECO 1's
+patches mend it and test it (record "Run r23: the APB response in reset,
+on a build from empty"); release 1.3 itself is not changed.
 
 ### Release 1.2
 
