@@ -132,8 +132,11 @@ new registers' clocks before routing equal run r22's (OVERFLOWS counter
 497.1 to 500.1 ps at SS against the release's counters at 488.4 to
 490.6 ps). The first repair and route round inserted 19 hold buffers, and
 its detailed route of 489 nets stopped at
-``g_lane[2].u_lane.s4_big_exponent[3]/SE`` (``DRT-1231``), as in run r22,
-and went on in a new session. The layout was not finished when this record
+``g_lane[2].u_lane.s4_big_exponent[3]/SE`` (``DRT-1231``) and then at
+``g_lane[2].u_lane.s5_far_round_up/D``, as in run r22, each time going on
+in a new session with the nets of the cell and its neighbours removed
+(29, then 60). The second of those sessions was still routing 90 minutes
+after the round started, and the layout was not finished when this record
 was written, so the changed top was not signed off, and no view or project
 check was made of it.
 
