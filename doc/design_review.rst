@@ -73,7 +73,8 @@ The findings of the first review are given below.
        an access in the first cycle of the APB reset; ECO 1 gates both with
        that reset.
      - run ``reset_ports``, which on ECO 1 also lets ``apb_rst_n`` fall
-       in each quarter of each cycle of a held write or counter read
+       in each quarter of each cycle of a held write, counter read or
+       refused access, and of a counter read answered with an error
    * - R5
      - A core reset alone after an odd number of configuration writes
        gives a phantom write, and after an even number leaves the core

@@ -438,7 +438,7 @@ internal resets directly. The chains are given below.
 In the top after ECO 1 the 45 new flip-flops join the chains of their clock
 beside the flip-flops nearest to them, so the ``clk`` chains hold 2,530 to
 2,562 flip-flops (chain 2 takes the counter's 32) and chain 16 holds 72
-(run r22).
+(runs r22 and r23).
 
 The top's own flip-flops of a clock are split by height into bands of equal
 count, one per chain, so the lengths follow from the register count. Each

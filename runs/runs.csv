@@ -36,3 +36,5 @@ r21,opu_top,1830e2a,final,56.7,0.0,6.3,0,0,162380,29361,"release 1.3: outlier cl
 r22,opu_top_eco1,698fa30,final,54.1,0.0,4.6,0,0,162380,29660,"ECO 1 on r21's routed top in a working folder: 314 cells added, 15 removed, 0 moved, 854 nets rerouted; SIGNOFF FAIL on the hold goal only (4.6 ps at FF against 5), 29 checks passed; flat skew 89.6 SS / 79.1 FF, hold +4.6 FF; not release 1.4"
 r23,opu_tile,c6e7c11,final,23.3,0.0,9.2,0,0,4745.8,,"release 1.3's tile built again from an empty folder on a new machine; SIGNOFF PASS (28) with r21's recorded figures"
 r23,opu_top,c6e7c11,final,56.7,0.0,9.1,0,0,162380,,"release 1.3's top built again from an empty folder on a new machine; last stage setup +56.7 ps and hold +9.1 ps as in r21; crossings PASS (7 of 7) with config_overwrite qualified; not signed off as a whole in this run"
+r23,opu_top,c6e7c11,signoff,56.7,0.0,6.3,0,0,162380,29361,"signoff run on release 1.3's top rebuilt from empty: SIGNOFF PASS (30) with r21's figures; make handoff and handoff-readback pass in both modes"
+r23,opu_top_eco1,4386173,final,53.8,0.0,5.5,0,0,162380,29655,"ECO 1 with OVERFLOWS and the APB response gate on r23's rebuilt release top: 311 cells added, 17 removed, 0 moved, 844 nets rerouted; SIGNOFF PASS (30); crossings PASS 7/7; flat skew 86.9 SS / 77.2 FF (FF over 76.0, pending), hold +5.5 FF; views read back in both modes; not release 1.4"

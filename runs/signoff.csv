@@ -36,16 +36,16 @@ opu_top_eco1,bench_cycles,7168
 opu_top_eco1,bench_issue_rate_pct,100
 opu_top_eco1,bench_workload_end_ns,6044.4
 opu_top_eco1,bench_workload_start_ns,1777.6
-opu_top_eco1,cell_area_um2,4143.99
+opu_top_eco1,cell_area_um2,4143.42
 opu_top_eco1,core_area_um2,160258
 opu_top_eco1,die_area_um2,162380
 opu_top_eco1,excepted_endpoints,338
 opu_top_eco1,exceptions,16
-opu_top_eco1,hold_slack_ns,0.004629
+opu_top_eco1,hold_slack_ns,0.005483
 opu_top_eco1,max_delays_ns,15.111
 opu_top_eco1,period_ns,1.111
-opu_top_eco1,power_mw,121.758
-opu_top_eco1,setup_slack_ns,0.054072
-opu_top_eco1,synth_cells,21787
+opu_top_eco1,power_mw,121.757
+opu_top_eco1,setup_slack_ns,0.053792
+opu_top_eco1,synth_cells,21400
 opu_top_eco1,timed_endpoints,26273
-opu_top_eco1,wire_length_um,502613
+opu_top_eco1,wire_length_um,502633

@@ -20,21 +20,15 @@ counts the store write-backs that overflowed to infinity, and holds
 domain's internal reset is asserted (specification, sections 2.5, 6.3 and
 11). Both are made as functional changes of release 1.3's routed top,
 with release 1.3's RTL, bench, vectors, model, constraints and flow
-frozen (`signoff lock` passes). The ECO is not signed off.
+frozen (`signoff lock` passes).
 
-- Run r22 laid out and signed off OVERFLOWS alone as `opu_top_eco1`: 29
-  checks passed, among them `equiv` of the changed layout against the
-  patched synthesis, `frozen`, `lvs`, `drc` and `slack`, and the ECO's
-  hold goal failed (+4.6 ps at FF against +5 ps), with the flat check's
-  skew 4.1 ps over release 1.3's at SS and 6.1 ps over at FF against the
-  ECO's allowance of 3 ps. These items stand in `signoff/pending` as
-  first attempts.
-- Run r23 rebuilt release 1.3's levels from an empty folder on a new
-  machine (the tile signed off again with r21's figures, and the top's
-  last stage gave r21's setup and hold) and laid out both changes with
-  the ECO's scripts. That layout was not finished when this commit was
-  made, so the changed top with the APB gate has no sign-off, views or
-  project checks yet; the figures of r22 describe OVERFLOWS alone.
+- Run r23 laid out both changes as `opu_top_eco1` on release 1.3's levels
+  built from an empty folder: `signoff` ended with `SIGNOFF PASS` (30
+  checks, `equiv`, `frozen`, `crossings`, `lvs`, `drc`, `slack`, `mutants`
+  and the ECO's goals among them), with setup +53.8 ps and hold +5.5 ps.
+  The project's checks on the changed top pass, and its views read back
+  in both modes. Skew across the hierarchy at FF, 77.2 ps against the
+  ECO's allowance of 76.0 ps, stands in `signoff/pending`.
 - The patched bench passes every run at seeds 1 to 10 on the patched RTL
   (`make regress-eco1`, 120 of 120), the APB reset sweep among them.
 
@@ -90,29 +84,31 @@ run that decided something in `runs/`.
 | Coverage | 90% of lines and branches | top 99.8% of lines and 95% of branches, tile 100% and 93.75% | r21, 1830e2a | met |
 | Scan shift, four-state reset | every chain, no unknown control output | pass on both final netlists: the tile's 4 chains of 572 and the top's 17 chains, and the four-state check | r21, 1830e2a | met |
 
-## ECO 1 targets (run r22)
+## ECO 1 targets (run r23)
 
 The table gives the ECO's own targets (specification, section 11.4)
-against run r22, in the working folder at commit 698fa30. Where
-`signoff` reports the figure it is a goal of `signoff/opu_top_eco1.toml`;
-the others are the project's checks on the changed top.
+against run r23, both changes on release 1.3's levels built from an empty
+folder. Where `signoff` reports the figure it is a goal of
+`signoff/opu_top_eco1.toml`; the others are the project's checks on the
+changed top.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | `cells_moved` | 0 | 0 | met |
-| `cells_removed` | only dead gates of the changed cones, listed under `except` | 15, the 15 listed gates | met |
-| `cells_added` | 600 or fewer | 314 (292 of the change, 22 from the repairs) | met |
-| `nets_rerouted`, new nets included | 900 or fewer | 854 | met |
-| Sign-off | `SIGNOFF PASS` for `opu_top_eco1`; release 1.3's levels still passing with r21's figures | `SIGNOFF FAIL`: 29 checks passed (equiv, rtl, frozen, lvs, drc, routing, slack, clocks, power, ir and the rest), the hold goal failed; the release levels were not signed off again (their files are r21's) | open: hold goal, listed in `signoff/pending` |
-| Setup at sign-off | +30 ps at SS, both modes | +54.1 ps (func), +1493.8 ps (shift) | met |
-| Hold at sign-off | +5 ps at SS and FF, both modes | +13.8 ps SS, +4.6 ps FF (both modes) | missed |
-| Flat timing | setup +30 ps at SS, hold +5 ps at SS and FF | setup +54.1 ps, hold +13.8 ps at SS, hold +4.6 ps at FF (project check) | hold at FF missed by 0.4 ps |
-| Skew across the hierarchy | 88.5 ps at SS, 76.0 ps at FF (release 1.3 + 3 ps) | 89.6 ps at SS (369.7 to 459.4 ps), 79.1 ps at FF (project check) | missed, first attempt |
+| `cells_removed` | only dead gates of the changed cones, listed under `except` | 17, the 17 listed gates | met |
+| `cells_added` | 600 or fewer | 311 (288 of the change, 23 from the repairs) | met |
+| `nets_rerouted`, new nets included | 900 or fewer | 844 | met |
+| Sign-off | `SIGNOFF PASS` for `opu_top_eco1`; release 1.3's levels still passing with r21's figures | `SIGNOFF PASS` (30 checks); the rebuilt tile and top pass with r21's figures | met |
+| Setup at sign-off | +30 ps at SS, both modes | +53.8 ps | met |
+| Hold at sign-off | +5 ps at SS and FF, both modes | +5.5 ps, the worse of SS and FF | met |
+| Flat timing | setup +30 ps at SS, hold +5 ps at SS and FF | setup +53.8 ps, hold +15.5 ps at SS, hold +5.5 ps at FF (project check) | met |
+| Skew across the hierarchy | 88.5 ps at SS, 76.0 ps at FF (release 1.3 + 3 ps) | 86.9 ps at SS (369.7 to 456.6 ps), 77.2 ps at FF (project check) | SS met; FF missed by 1.2 ps after two attempts (r22 gave 89.6 and 79.1 ps), listed in `signoff/pending` |
 | Workload power at TT | 122.98 mW (release 1.3 + 1%) | 121.76 mW | met |
-| Bench on the patched copy | every run at seeds 1 to 10, 90% of lines and branches, every new mutant killed | 120 of 120 runs; lines 99.8%, branches 96.8%; no mutant drawn in the new code, 19 of 20 hand mutants caught | met but for one hand mutant judged equivalent |
+| Bench on the patched copy | every run at seeds 1 to 10, 90% of lines and branches, every new mutant killed | 120 of 120 runs; lines 99.8%, branches 96.8%; the drawn mutant in the APB gate is killed | met but for one hand mutant of OVERFLOWS judged equivalent (run r22) |
 
-The table describes run r22's layout, which holds OVERFLOWS alone. The
-layout with the APB gate as well (run r23) has not been signed off.
+Run r22 laid out OVERFLOWS alone and missed the hold goal (+4.6 ps at FF)
+and the skew allowance at both corners (record "Run r22: ECO 1, the
+overflow counter on release 1.3's routed top").
 
 ## Clock trees (runs r19 to r21)
 
@@ -186,11 +182,14 @@ runs r19, r20 and r21):
 ## Known weaknesses
 
 - Release 1.4 (ECO 1 built from an empty folder in one `make signoff`)
-  has not been made. ECO 1's figures come from run r22's working folder,
-  which started from run r21's build and did not hold the APB gate. The
-  layout with the APB gate (run r23) is not signed off.
-- `signoff` drew no mutant inside ECO 1's new RTL in three draws (the
-  default and seeds 2 and 3). Twenty mutants of the new lines were made by
+  has not been made. Run r23 built release 1.3's levels from an empty
+  folder and ran the ECO's stages after them in the same folder, and one
+  stopped route session of the ECO was started again by hand with the
+  command that the stage gives itself (record of run r23, section 7).
+- `signoff` drew no mutant inside OVERFLOWS' new RTL in three draws (the
+  default and seeds 2 and 3, run r22). Its draw on the APB gate found a
+  mutant that the first APB reset sweep missed, which the sweep's error
+  responses now kill (record of run r23, section 3). Twenty mutants of the new lines were made by
   hand in a scratch copy and run on the bench; 19 failed the `overflows`
   run, and the twentieth (the near-path mask taken out of the lane's
   far-path overflow flag) was judged equivalent by reading, since the near
@@ -199,13 +198,15 @@ runs r19, r20 and r21):
   counting rule is checked only by the bench's arithmetic table and the
   vectors. The bench's reads of 0x014 and 0x020 "back to back" have one
   idle APB cycle between them.
-- ECO 1's first repair and route round stops once at
-  `g_lane[2].u_lane.s4_big_exponent[3]/SE` (`DRT-1231`), a start flop whose
-  scan enable net took new loads, and goes on in a new session with the
-  nets of that cell and its neighbours removed too. The second round's
-  slew repair after hold stops on `RSZ-0074` and is left to the stage's
-  report and to sign-off. The new registers' clocks are reported before
-  routing on placement estimates only.
+- ECO 1's detailed routes stop on pins without an access point
+  (`DRT-1231`): in run r23 the first round at
+  `g_lane[2].u_lane.s4_big_exponent[3]/SE` and then
+  `g_lane[2].u_lane.s5_far_round_up/D`, and the second at
+  `g_lane[0].u_lane.s5_far_fraction[14]/SE`. Each stop goes on in a new
+  session with the nets of that cell and its neighbours removed too. The
+  second round's slew repair after hold stops on `RSZ-0074` and is left to
+  the stage's report and to sign-off. The new registers' clocks are
+  reported before routing on placement estimates only.
 - Two top mutants survive (`tiles_released` stuck at 1, one tile's reset
   stage stuck at 1), and the tile's own draw leaves four (the reset values
   of a local sum and of a shadow sum, the local sum's gate not opened by
@@ -357,13 +358,12 @@ release 1.3 unchanged and signed off as before, and the changed top
 all from an empty folder in one `make signoff` at its commit, with
 `signoff run --release` on all three configurations, `signoff lock`, and
 the changed top's views read back in both modes. That build has not been
-run. Run r22 made the ECO, OVERFLOWS alone, in a working folder that
-started from run r21's build, at commits 698fa30 and before; its figures
-are in the table "ECO 1 targets (run r22)" and in the record "Run r22:
-ECO 1, the overflow counter on release 1.3's routed top". Run r23 built
-release 1.3's levels again from an empty folder and started the ECO's
-layout with the APB gate as well, which was not finished (record "Run
-r23: the APB response in reset, on a build from empty").
+run. Run r23 came closest: release 1.3's levels were built from an empty
+folder and signed off again with r21's figures, and the ECO's stages,
+`signoff` (`SIGNOFF PASS`), the project's checks and the read-back of the
+changed top's views followed in the same folder, with one route session
+started again by hand (table "ECO 1 targets (run r23)" and the record
+"Run r23: the APB response in reset, on a build from empty").
 
 ### Release 1.3
 
