@@ -191,7 +191,8 @@ senders' reset stage release.
        after an APB reset
    * - read of a counter
      - 3
-     - 5 as the first access after an APB reset
+     - 5 as the first access after an APB reset, 4 when its setup phase
+       falls in the next cycle
 
 A valid write completes once the core domain has stored it, and a counter read
 once the value is back.

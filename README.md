@@ -384,15 +384,21 @@ shift). The top's figures were then recorded in a sign-off run of their
 own. Open at the release: no row in `signoff/pending`; the two
 missed targets of the clock-tree work and the known weaknesses above.
 
-Release 1.3 has a fault at the APB port. A valid write of LENGTH or MODE,
-or a counter read, whose completion is computed in the last `apb_clk`
-cycle before the APB domain's internal reset is asserted, ends OKAY with
-`apb_pready` high in the first cycle of that reset, while the reset
-returns LENGTH and MODE to their defaults at the same edge. This breaks
-the rule that no port accepts a transfer while the logic behind it is in
-reset (specification, section 6.3). Its bench does not show it. ECO 1's
-patches mend it and test it (record "Run r23: the APB response in reset,
-on a build from empty"); release 1.3 itself is not changed.
+Release 1.3 has a fault at the APB port. Any access whose answer,
+`apb_pslverr` included, is loaded at the edge that asserts the APB
+domain's internal reset ends in the first cycle of that reset: a valid
+write of LENGTH or MODE or a counter read ends OKAY while the reset
+returns LENGTH and MODE to their defaults, and a refused access ends with
+`apb_pslverr`. `apb_pready` can be high in that cycle without an access
+(the master has dropped `apb_psel`), and at power-up, with both resets
+low from the start, in the cycle from the second `apb_clk` edge, since
+the response registers load from the unknown state before the reset
+reaches them. This breaks the rule that no port accepts a transfer while
+the logic behind it is in reset (specification, section 6.3). Its bench
+does not show it. ECO 1 holds both outputs low while that reset is
+asserted, which meets the rule in all these cases; its bench sweeps the
+reset across the accesses above (record "Run r23: the APB response in
+reset, on a build from empty"). Release 1.3 itself is not changed.
 
 ### Release 1.2
 
